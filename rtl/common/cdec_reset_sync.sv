@@ -1,0 +1,25 @@
+// Reset synchronizer
+
+module cdec_reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  output logic sync_rst_n
+);
+
+  logic stage1;
+  logic stage2;
+
+  // Assert at once, release after two edges
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  assign sync_rst_n = stage2;
+
+endmodule
