@@ -1,0 +1,826 @@
+===========================
+bingata-cdec specification
+===========================
+
+bingata-cdec is a lossless color decompressor for the read path of one render
+backend. It serves 8x8-pixel tiles of 4x MSAA RGBA8 color, fetched at random,
+and returns them to the color cache at 512 bits per cycle. The GPU has 16 render
+backends, each with one bingata-cdec. The block is built in the ASAP7 PDK
+for a core clock of 900 MHz (1111 ps) at the SS corner (0.63 V, 100 C).
+
+The design has one top level, ``bingata_cdec``, and one hardened partition,
+``cdec_part``, which is placed four times as ``u_part0`` to ``u_part3``. You
+will find what is seen at the ports and registers in the interface
+specification.
+
+Data flow
+=========
+
+A tile request arrives from the color cache on the north edge. The top looks
+up the tile's 128-bit header in the metadata cache and fetches the header's
+512-bit sector from memory on a miss. A fast-clear tile is expanded at the top
+into 16 quad beats of its clear color, and no partition is woken. Any other
+tile is dispatched to one of the four partitions.
+
+The partition fetches the tile's payload, one sector per memory request, into
+its compressed-line buffer. It decodes one pixel per cycle into the
+reconstructed-tile buffer, which drains one pixel (128 bits) per cycle in quad
+order. The top gathers the four pixels of a quad into one 512-bit beat and
+returns it with the request tag and the quad index. Four partitions at one
+pixel per cycle give one beat per cycle, which is 512 bits at 900 MHz, or
+57.6 GB/s.
+
+Tile format
+===========
+
+Pixels and samples
+------------------
+
+A tile has 8x8 pixels of 4 samples each. A sample is 32-bit RGBA8 with R at
+[7:0], G at [15:8], B at [23:16] and A at [31:24]. Channels are numbered
+c = 0 to 3 for R, G, B and A. All channel arithmetic is modulo 256.
+
+Pixels are in quad order everywhere: in the payload, in the decoder, in the
+tile buffer and at the return port. Pixel index i (0 to 63) gives quad
+q = i >> 2 and position p = i & 3. Quads are in raster order, four to a row, so
+qx = q & 3 and qy = q >> 2. The pixel's coordinates are
+x = 2*qx + (p & 1) and y = 2*qy + (p >> 1).
+
+Header
+------
+
+Each tile has a 128-bit header. Four headers fill a 512-bit header sector.
+The sector address is ``HEADER_BASE`` + (tile_index >> 2), computed in 32 bits
+with wrap-around. The header of tile_index is bits [128*k +: 128] of that
+sector, where k = tile_index[1:0].
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - [1:0]
+     - Mode: 0 clear, 1 compressed, 2 raw. Mode 3 is reserved and is handled
+       exactly as clear.
+   * - [5:2]
+     - Clear-color index (0 to 15), used by clear and reserved tiles
+   * - [9:6]
+     - Payload length in sectors, minus 1 (1 to 16 sectors)
+   * - [15:10]
+     - Reserved, ignored
+   * - [47:16]
+     - Payload sector address, in units of 512-bit sectors
+   * - [63:48]
+     - Fragment-0 residual widths, 4 bits per channel: R [51:48], G [55:52],
+       B [59:56], A [63:60]
+   * - [79:64]
+     - Delta residual widths, 4 bits per channel: R [67:64], G [71:68],
+       B [75:72], A [79:76]
+   * - [127:80]
+     - Reserved, ignored
+
+A width field above 8 is handled as 8. Raw tiles ignore the width fields and
+use 8 for all channels.
+
+Payload bit stream
+------------------
+
+Stream bit b is bit (b mod 512) of payload sector b / 512, and payload sector s
+is at the payload sector address + s. Bits past length * 512 read as zero, so
+a header with too short a length gives wrong pixels but does not stall
+the decoder.
+
+A compressed payload starts with the fragment-count section in bits [127:0].
+Bits [2i+1:2i] hold pixel i's fragment count minus 1, so a pixel has 1 to 4
+fragments. From bit 128 the pixel fields of pixels 0 to 63 follow back to back,
+least significant bit first. Each field contains, in this order:
+
+1. The sample map, 8 bits, present only if the pixel has 2 or 3 fragments.
+   Sample s (0 to 3) uses the fragment named by map[2s+1:2s]. With 1 fragment
+   every sample uses fragment 0, and with 4 fragments sample s uses
+   fragment s. A map entry that names a fragment the pixel does not have gives
+   fragment 0's value, because missing fragments have zero deltas.
+2. The fragment-0 residuals of channels R, G, B and A, w0[c] bits each.
+3. For each fragment f from 1 to count - 1, the delta residuals of channels R,
+   G, B and A, w1[c] bits each.
+
+A residual is a two's complement number of its width, sign-extended to 8 bits.
+A width of 0 means a residual of 0. The field width is therefore
+(8 if the count is 2 or 3, else 0) + sum(w0) + (count - 1) * sum(w1), which is
+at most 128 bits.
+
+Fragment 0 of each channel is pred + residual (mod 256), where pred is the
+median predictor on the fragment-0 values of the neighbors in the same tile,
+L at (x-1, y), T at (x, y-1) and TL at (x-1, y-1):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Position
+     - pred
+   * - (0, 0)
+     - 0
+   * - y = 0, x > 0
+     - L
+   * - x = 0, y > 0
+     - T
+   * - otherwise
+     - median(L, T, TL) of the three as unsigned 8-bit values
+
+Fragment f of 1 or more is fragment 0 + delta_f (mod 256) in each channel.
+
+A raw payload has no fragment-count section. All pixels have 4 fragments,
+all widths are 8 and prediction is off. Pixel i's field is stream bits
+[128*i +: 128] and holds samples 0 to 3 unchanged, sample s at [32*s +: 32].
+A raw payload is exactly 16 sectors.
+
+All samples of a clear tile (and of a mode 3 tile) equal
+``CLEAR_COLOR``\ [index]. A clear tile needs no memory access beyond its
+header.
+
+Encoding
+--------
+
+The reference model encodes each tile with the smallest width in each channel
+that holds all of the tile's residuals of that kind (w0 for fragment 0, w1 for
+the deltas). If the compressed form exceeds 16 sectors
+(8192 bits), the tile is stored raw. A raw tile has no fragment-count section,
+so it fits the 16-sector limit.
+
+Pixel fields are stored in quad order because the latency budget below holds
+only in that order. The median predictor's neighbors are also decoded earlier
+in quad order.
+
+Units
+=====
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - Function
+   * - ``tile_req``
+     - Request skid buffer on the ungated clock, so ``tile_req_ready`` comes
+       from a flop and a request does not meet a stopped clock.
+   * - ``meta_cache``
+     - 2-way, 256-set header cache, indexed by tile_index[7:0] and tagged with
+       tile_index[31:8]. Two ``fakeram_256x128`` hold the headers (one per
+       way) and one ``fakeram_256x64`` holds both ways' tags, valid bits and
+       the replacement bit. A 16-entry miss table merges misses to one header
+       sector. A fill re-reads the tag word and writes it back, and fills to
+       one set are serialized. A returning header goes straight to the
+       requests waiting for it.
+   * - ``dispatch``
+     - Sends each compressed or raw tile to an enabled partition that holds a
+       dispatch credit, round robin.
+   * - ``clear_expand``
+     - Returns 16 quad beats of a clear color without waking a partition.
+   * - ``mem_req``
+     - Arbiter between header misses and the four partitions' sector
+       requests, one request per cycle, with an output register and a skid
+       buffer.
+   * - ``mem_ret``
+     - Input register, a 10-beat in-order return FIFO, a 3-beat fill queue and
+       a fill register per partition, the 256-bit fill buses, and the credit
+       output.
+   * - ``ret_merge``
+     - Quad assembly per partition, round-robin arbiter with
+       ``clear_expand``, output register and skid buffer.
+   * - ``cfg_regs``
+     - Registers on ``cfg_clk`` and their request and acknowledge crossing to
+       ``clk``.
+   * - ``jtag_tap``
+     - IEEE 1149.1 TAP with IDCODE, BYPASS and the memory BIST data register.
+   * - ``mbist``
+     - March test of the three top SRAMs, and start and status to each
+       partition's controller.
+   * - ``clock_ctrl``
+     - Root clock gates of the top units and their always-on wake logic.
+
+Each top unit is one module, named ``cdec_`` followed by the unit name
+(``cdec_meta_cache``, for example).
+
+Partition
+---------
+
+``cdec_part`` has one parameter, ``CONTEXTS``, which is 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - Function
+   * - ``part_ctx``
+     - Two decode contexts. Each holds a tile's header fields, tag,
+       fragment-count section, prefix-sum state and window pointers.
+   * - ``part_fetch``
+     - Four tile descriptors, the sector requests, and one valid bit per
+       sector slot. A dispatch is accepted when a descriptor is free.
+   * - ``part_line_buf``
+     - Ring of 32 sector slots, four ``fakeregfile_64x64`` side by side
+       (256 bits by 64 rows). Slot k is rows 2k (half 0) and 2k+1 (half 1).
+   * - ``part_parse``
+     - Fragment counts and sample-map flags, and the prefix sum of field
+       widths.
+   * - ``part_extract``
+     - 512-bit window of two rows and a two-stage shifter to a 128-bit field.
+       The shift select is registered and replicated per slice to bound its
+       fanout.
+   * - ``part_predict``
+     - Median predictor with a row buffer of the previous row's fragment-0
+       values, and the delta adders.
+   * - ``part_expand``
+     - Sample map to four 32-bit samples.
+   * - ``part_tile_buf``
+     - Two ``fakeregfile_128x64`` side by side, 128 bits by 128 rows (two
+       tiles), drained one pixel per cycle in quad order.
+   * - ``part_mbist``
+     - March test of the six partition SRAMs.
+   * - ``part_clock``
+     - The partition's single root clock gate, its wake logic and its reset
+       synchronizer, on the ungated clock.
+
+Each SRAM sits in a wrapper (``*_sram_*``) with its BIST multiplexer and
+enable gating. Clock gates (``*_clock_gate``) and synchronizers (``*_sync``)
+are wrappers too.
+
+Partition pipeline
+------------------
+
+Fetch and decode overlap. The fetch unit requests a tile's sectors in order as
+ring slots become free. Each sector has a valid bit, and decoding of a tile
+starts as soon as its first sector is in the buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Stage
+     - Unit
+     - Work
+   * - Fetch
+     - ``part_fetch``
+     - Takes a descriptor, issues sector requests against request credits,
+       marks a sector valid when both halves are written
+   * - Fill
+     - ``part_line_buf``
+     - Writes half a sector (256 bits) per cycle into its slot
+   * - Front end
+     - ``part_ctx``, ``part_parse``
+     - Reads the fragment-count section and runs the prefix sum, one field
+       offset per cycle
+   * - Window
+     - ``part_extract``
+     - Keeps two rows (512 bits) in the window and aligns the field to bit 0
+       in two stages
+   * - Unpack
+     - ``part_extract``
+     - Splits the field into sample map and sign-extended residuals
+   * - Predict
+     - ``part_predict``
+     - Forms fragment 0 from the median and the residual, then fragments 1 to
+       3 from their deltas
+   * - Expand
+     - ``part_expand``
+     - Selects each sample's fragment
+   * - Store and drain
+     - ``part_tile_buf``
+     - Writes the pixel, and sends one pixel per cycle in quad order against
+       return credits
+
+The left-neighbor loop (predict, then add the residual) closes in one cycle.
+With two contexts the next tile's front end works while the current tile's
+last pixels decode, so no gap opens between tiles.
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 30 55
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk``
+     - 1111 ps (func, mbist), 10 ns (shift)
+     - Core, at both levels
+   * - ``cfg_clk``
+     - 5 ns (func, mbist), 10 ns (shift)
+     - Register port, top only
+   * - ``tck``
+     - 20 ns in all modes
+     - TAP, top only
+
+The three clocks are asynchronous to each other. Setup uncertainty is 30 ps and
+hold uncertainty 8 ps on all clocks, and OCV is 5% early and late. Setup is
+checked at SS (0.63 V, 100 C), and hold at SS and FF. Signals between
+clocks cross through a ``*_sync`` wrapper or a request and acknowledge
+handshake.
+
+Resets
+------
+
+``rst_n`` and ``cfg_rst_n`` are asserted asynchronously and released through
+a synchronizer in their domain. ASAP7 scan flops have no asynchronous
+reset, so the registers past a synchronizer use synchronous resets. While
+the synchronized ``rst_n`` is asserted, all root clock gates are forced open so
+that the synchronous resets see clock edges. The flops that offer or accept a
+transfer at a port (``tile_req_ready``, ``tile_ret_valid``, ``mem_req_valid``,
+``mem_ret_credit``, ``cfg_ack``) are the exception. They are cleared
+asynchronously by their domain's synchronizer output, so they drop at once
+when the reset asserts. They are not scanned. Each partition receives the raw
+``rst_n`` pin and synchronizes it on its ungated clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 47 40
+
+   * - Reset
+     - Effect of this reset alone
+     - First access after release
+   * - ``rst_n``
+     - Must be held for at least 8 ``clk`` cycles. All tiles in flight are
+       dropped, in the top and in all partitions. The core's copies of the
+       registers are reset, but ``cfg_regs`` keeps its values.
+     - The core writes all 256 tag words invalid (256 cycles) and fetches the
+       whole register image from ``cfg_regs``. Then ``tile_req_ready`` rises,
+       the 10 initial memory credits are pulsed, and the first request is
+       served with the registers as software last wrote them.
+   * - ``cfg_rst_n``
+     - The registers return to their reset values, and ``cfg_ack`` stays low.
+       The core keeps the copies it last received and goes on serving tiles.
+     - A register keeps a different value in the core until software writes
+       it again. A read returns the reset value.
+   * - ``trst_n``
+     - The TAP goes to Test-Logic-Reset with IDCODE selected. There is no
+       functional effect, and a BIST run in progress goes on.
+     - A data-register scan without an instruction load reads IDCODE.
+
+The port-level rules for each reset, including writes during ``rst_n``, are
+given in the interface specification.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Mode
+     - Settings
+   * - func
+     - ``test_mode`` = 0, ``scan_en`` = 0. Normal operation.
+   * - shift
+     - ``test_mode`` = 1, ``scan_en`` = 1. ``clk`` and ``cfg_clk`` run at
+       100 MHz, and all clock gates are held open through their test pins.
+   * - mbist
+     - ``test_mode`` = 0. A BIST run is started through the TAP, and the SRAMs
+       are driven by their BIST multiplexers at 1111 ps.
+
+Scan chains
+-----------
+
+The top has 17 chains. Chain 4p + c (p = 0 to 3, c = 0 to 3) runs through a
+top segment on ``clk`` and then through chain c of partition p, whose
+chains are ``scan_in[3:0]`` and ``scan_out[3:0]``. Chain 16 holds the
+``cfg_clk`` flops alone, so no chain crosses clocks. TAP flops, reset
+synchronizer flops and the port transfer flops are not scanned, and no chain
+ends on a synchronizer's first stage. In RTL ``scan_out`` is tied low, and the
+flow swaps in scan flops and stitches the chains by placement.
+
+Sizes and margins
+=================
+
+Throughput
+----------
+
+A maximum-width tile is 16 sectors. At full load each partition uses 16
+sectors in 64 cycles, so the four together need one sector per cycle, which is
+the peak of the memory return. Full throughput at maximum width therefore needs
+header hits and a fabric that returns one beat per cycle. Lost cycles cannot be
+made up, because the return needs a pixel from each partition in each cycle.
+The workload run prints the sustained rate as ``FIGURE return_gbps``, which
+must be at least 57.6.
+
+Latency
+-------
+
+The requirement allows at most 30 cycles from the last compressed sector at the
+memory return to the first quad at the tile return, without contention. For a
+one-sector tile the budget is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 85 15
+
+   * - Step
+     - Cycles
+   * - Input register, return FIFO, top fill register, partition fill
+       register, line-buffer writes of both halves
+     - 6
+   * - Line-buffer read into the window, fragment counts, first offset
+     - 3
+   * - Shifter (two stages) and unpack
+     - 3
+   * - Predictor, deltas, sample select, tile-buffer write of pixel 0
+     - 3
+   * - Pixels 1 to 3 of the first quad
+     - 3
+   * - Tile-buffer reads of the quad's four pixels
+     - 4
+   * - Partition output register, top return register, quad assembly,
+       arbiter, output register
+     - 4
+   * - Total
+     - 26
+
+Raster order would add 6 cycles for the second pixel row of the first quad and
+miss the limit. The latency run prints the figure as
+``FIGURE first_quad_cycles``.
+
+Memory return buffer
+--------------------
+
+Beats arrive only against credits. Inside the block a credit takes 6 cycles to
+come round, from the credit flop through the input register and the FIFO write
+to the cycles that move the beat on toward its fill bus. The fabric may take up
+to 4 cycles from a credit to its beat. A loop of 10 cycles at one beat per
+cycle needs 10 credits, so the in-order FIFO holds 10 beats.
+
+The FIFO feeds a 3-beat fill queue per partition, and each queue feeds a fill
+register that sends its beat over the 256-bit fill bus in two cycles. The queue
+counts only beats waiting behind the fill register. A partition's fill bus
+drains one beat in two cycles while the FIFO can deliver one per cycle, so a
+run of beats to one partition builds a backlog. Without the queues, the FIFO
+head would stall on a busy fill bus, credits would run out and the other fill
+buses would stand idle. With uniformly random destinations, about one beat in
+four follows another to the same partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Fill queue per partition
+     - Sustained return, beats per cycle (estimate)
+   * - 1 beat
+     - 0.929
+   * - 2 beats
+     - 0.992
+   * - 3 beats
+     - 0.9993
+
+These figures come from a queueing model with uniformly random destinations,
+a 10-cycle credit loop and a source that always has a beat ready. The return
+path thus holds 10 + 4 x 3 = 22 beats. The workload run measures the real
+rate.
+
+Line-buffer ring
+----------------
+
+The line buffer is a ring of 32 sector slots. A tile's sectors take
+consecutive slots, and a slot is freed as soon as decoding has moved past both
+of its rows. The fetch unit requests the next sector whenever a slot is free
+and a descriptor has sectors left to fetch.
+
+A sector's round trip is about 55 cycles (estimate). It takes about 9 cycles
+from the free slot through the partition boundary and the request arbiter, 40
+in the fabric, and 6 from the memory return into the line buffer. At full load
+a partition uses one sector every 4 cycles, so about 14 sectors must be in
+flight to hide the round trip. The other 18 slots (72 cycles of decoding)
+absorb the shuffled return order and waits at the fill bus.
+
+Freeing by sector is what makes this work at full load. If the buffer were
+freed by whole tiles in two 16-sector slots, the next tile could be fetched only
+when the current one ended. With one tile of 64 cycles still decoding, the 55
+cycles of round trip would leave 9 cycles for arbitration and reordering. A
+first sector that arrived behind five of its tile's other sectors would then
+stall the decoder.
+
+Partition credits
+-----------------
+
+Each partition port is registered on both sides of the boundary, so a ready
+signal would arrive a cycle late. Flow control across the boundary uses
+credits instead. Senders reset their counters to the full count and no initial
+pulses are sent.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Credit
+     - Count
+     - What one credit stands for
+   * - ``DISP_CREDITS``
+     - 4
+     - A free tile descriptor in the partition
+   * - ``PREQ_CREDITS``
+     - 4
+     - A free entry for a sector request in ``mem_req``
+   * - ``RET_CREDITS``
+     - 12
+     - A free pixel entry (three quads) in the partition's ``ret_merge`` slice
+
+Area and outline
+----------------
+
+The cell counts and areas below are estimates. Replace them with the figures
+of the first synthesis before you lock the outline. Macro areas are taken from
+the kit's abstracts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 30 30
+
+   * - Level
+     - Cells (estimate)
+     - Macros
+     - Outline
+   * - ``cdec_part``
+     - about 22,000, about 3,300 um2
+     - 1,500 um2 (4 x 8.36 x 28.0 um, 2 x 8.36 x 33.6 um)
+     - (3,300 + 1,500) / 0.54 = 8,900 um2, core 115 x 77 um (1.5 to 1)
+   * - ``bingata_cdec`` logic
+     - about 28,000 with about 17,500 flops, about 9,500 um2
+     - 3,500 um2 (2 x 16.72 x 84 um, 16.72 x 42 um)
+     - die about 295 x 225 um
+
+The top's flops are mostly storage on the return path. The input register, the
+22 beats of the FIFO and queues, and the four fill registers come to about
+12,800 flops. The return side (quad assembly, output register and skid buffer)
+adds about 3,100, and ``meta_cache``, ``cfg_regs``, ``mem_req`` and control
+about 1,600. The fill queues alone add 6,144 flops, about 2,800 um2 with their
+read multiplexers. At about 28,000 cells the top stays below its ceiling of
+32,000 cells.
+
+The die follows from the partition array and three bands of top logic around
+it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - Dimension
+     - Derivation
+     - Size
+   * - Array width
+     - 2 x 115 um + one 12 um channel
+     - 242 um
+   * - Array height
+     - 2 x 77 um + one 12 um channel
+     - 166 um
+   * - West column
+     - ``meta_cache`` macros (16.7 um wide) with their logic and the west
+       pins
+     - 50 um
+   * - North band
+     - about 1,500 um2 of return logic at 56% over 242 um
+     - 11 um
+   * - South band
+     - about 6,300 um2 of request and return logic at 58% over 242 um
+       (estimate)
+     - 45 um
+   * - Die
+     - 50 + 242 wide and 11 + 166 + 45 high, plus edge margins
+     - about 295 x 225 um
+
+The three ``meta_cache`` macros stack to 84 + 84 + 42 = 210 um along the west
+edge, which also sets a lower bound on the die height.
+
+Floorplan
+=========
+
+Top floorplan
+-------------
+
+The four partitions sit in a 2 x 2 array in the middle of the die, all in R0,
+with channels of at most 12 um between them. The top's logic lies in three
+regions, each next to its pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Region
+     - Contents
+   * - North band
+     - ``tile_req`` at the west end, ``clear_expand``, ``ret_merge``, and the
+       tile request and return pins across the array's width
+   * - South band
+     - ``mem_req``, ``mem_ret`` with its FIFO and fill queues, and the memory
+       pins. Each partition's fill queue sits below that partition's column.
+   * - West column
+     - ``meta_cache`` and its three SRAMs stacked along the west edge with
+       their pins facing east (MY), ``dispatch``, ``cfg_regs``,
+       ``jtag_tap``, ``mbist``, ``clock_ctrl``, and the register, test,
+       clock and reset pins
+
+Each partition takes fill and sends memory requests on its south edge, returns
+pixels on its north edge, and receives dispatches on its west edge. The south
+partitions' returns and the north partitions' fill buses run vertically over
+the other row on M7. Dispatches to the east partitions run horizontally over
+the west ones on the partition's reserved M6 tracks. Partitions route M1 to
+M6, and the top routes up to M7. The macros block M1 to M4, so top signals may
+cross them on M5 to M7.
+
+Partition floorplan
+-------------------
+
+Fill enters at the south, where the four line-buffer macros stand in a row.
+The decode pipeline runs north from them, and the two tile-buffer macros stand
+at the north edge next to the return pins. The macros have their pins on one
+vertical edge on M4, so they are placed at the core edge in R0 or MY, keeping
+the M4 pins horizontal and facing the logic. The partition keeps a third of
+its M6 tracks free, in horizontal bands, and its abstract shows them as free.
+
+Power
+=====
+
+Grid and IR drop
+----------------
+
+Bumps sit on a 50 um grid over the whole die, alternating VDD and VSS, so each
+rail's bumps are 100 um apart along a row. M8 and M9 form a full mesh with
+several straps of each net per 50 um, and feed M7, which reaches each
+partition's M6 straps. The partition grid is M1 rails with M2, M5 and M6
+straps, and its supply pins are its M6 straps. Sign-off feeds the top at each
+bump's footprint.
+
+The static drop must stay within 3% at 1.25 times full-load power, which is
+2.4% at full load. The drops of the two levels add, so the limit is split:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Level
+     - Share at full load
+     - At 1.25 x full load
+   * - ``bingata_cdec`` (bumps to the partition's M6 pins)
+     - 2.0%
+     - 2.5%
+   * - ``cdec_part`` (M6 pins to the cells)
+     - 0.4%
+     - 0.5%
+   * - Together
+     - 2.4%
+     - 3.0%
+
+For IR each SRAM adds 1.2 mW (64x64), 1.5 mW (128x64), 3.0 mW (256x128) and
+2.2 mW (256x64). A partition's SRAMs alone draw 7.8 mW. The top's IR run draws
+each partition's measured full-load power, cells and SRAMs together, as
+``cdec_part`` macro power at its M6 supply pins. The run fails if that figure
+is missing, because without it the top would pass with most of its load absent.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Full-load power
+     - Estimate
+   * - One partition: 7.8 mW SRAMs, about 10 mW cells
+     - about 18 mW
+   * - Top: 8.2 mW SRAMs, about 13 mW cells
+     - about 21 mW
+   * - Block
+     - about 93 mW, 1.4 W/mm2
+
+Clock gating
+------------
+
+Each partition has one root clock gate behind its ``clk`` pin. The top has a
+root gate on each unit, including the per-partition slices of ``mem_ret`` and
+``ret_merge``. The top does not gate the partitions' clocks. A root gate's
+enable comes straight from a flop next to the gate, because the gate sees the
+clock ahead of the tree and the enable path is short by the insertion delay.
+
+A transfer is never presented to flops whose clock may be stopped. Either the
+capture register is always on, or the receiver's ready comes from an always-on
+flop and rises only once its gate is open. The ``mem_ret`` slices stay open
+while any request they serve is outstanding. The ``cfg_clk`` registers sit
+behind a gate that opens for a write. A root gate closes only after the SRAM
+enables behind it are low, and all SRAM enables are zero in idle and in an
+idle partition.
+
+The always-on flops are ``tile_req``, the transfer flops, the wake logic, the
+reset synchronizers and the TAP, about 300 in all (estimate). That is under 2%
+of the top's flops alone, well within the 5% that the gating target leaves.
+
+Power targets
+-------------
+
+Power ratios compare standard-cell power, from final-netlist activity, between
+the workload run (full load), the idle_power run and the one_partition run.
+SRAM power is left out of the ratios.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Target
+     - Limit
+     - Estimate
+   * - Idle power, share of full load
+     - at most 15%
+     - mostly leakage
+   * - One partition busy, share of full load
+     - at most 40%
+     - about 35%
+   * - SLVT cells, share of all cells
+     - at most 32%
+     -
+   * - Flops behind a clock gate
+     - at least 95%
+     - over 98%
+
+The one-partition estimate counts the busy partition (19% of full-load cell
+power), a quarter of the top's data path (about 7%), and the idle floor of
+the three other partitions (at most about 9%). Idle power is mostly leakage,
+and SLVT cells leak the most, so SLVT should be kept to the critical paths.
+
+Verification
+============
+
+The testbench is self-checking and compares each returned beat with the
+reference model's expected tiles. You select a run with the plusarg
+``+test=NAME``, and each run ends with ``BENCH PASS`` or ``BENCH FAIL``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it covers
+   * - workload
+     - All four partitions decoding maximum-width tiles (tiles 512 to 767), with
+       headers warmed and the return never stalled. Prints
+       ``FIGURE return_gbps`` over a steady-state window and gives the
+       full-load activity.
+   * - latency
+     - One-sector tiles without contention. Prints
+       ``FIGURE first_quad_cycles`` and the gap between tiles in one
+       partition.
+   * - random_mix
+     - Hits, misses, clear, raw and compressed tiles of all lengths, random
+       ``tile_ret_ready`` and ``mem_req_ready``, and clear-color and
+       ``HEADER_BASE`` writes between phases.
+   * - set_conflict
+     - Two and three misses to one set from different header sectors (tiles
+       5, 261, 517 and 773), returned in all orders. Checks at most one
+       header fetch per request.
+   * - reset_core
+     - ``rst_n`` alone in mid-traffic with one partition idle and one
+       decoding, then clear and compressed requests in the first cycle that
+       ``tile_req_ready`` allows.
+   * - reset_cfg
+     - ``cfg_rst_n`` alone in mid-traffic and ``trst_n`` alone, each followed
+       by an access in the first cycle after release.
+   * - idle_wake
+     - Single requests after long idle spells, to an idle top and to idle
+       partitions.
+   * - mbist_tap
+     - IDCODE read through the TAP, and a BIST run started and its status
+       read.
+   * - one_partition
+     - ``PART_ENABLE`` = 0001 with maximum-width tiles, for the one-partition
+       power ratio.
+   * - idle_power
+     - The block idle after configuration, for the idle power ratio.
+
+The bench also asserts that no handshake completes while its domain is in
+reset, that no control output is unknown after reset, and the protocol rules
+of the interface specification.
+
+The project's own checks cover what the sign-off command does not measure:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Check
+     - What it covers
+   * - four_state_reset
+     - Four-state simulation of the netlist from reset, with no control
+       output unknown after reset
+   * - scan_shift
+     - Shift simulation through all chains of the final netlist
+   * - power_ratio
+     - Idle and one-partition ratios, SRAM enables in idle, SLVT share and
+       gated flop share
+   * - floorplan_check
+     - Partition utilization and aspect, top channel widths, keep-outs, pin
+       sides, macro orientation, chains and routing layers
+
+Sign-off covers timing in all modes at both corners, equivalence, clock
+crossings, the power grid, static IR drop and the layout checks at each level.
