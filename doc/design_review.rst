@@ -4,8 +4,10 @@ Design review
 
 The architecture was read against the requirements before design work, and
 each fault below was shown by a concrete failing case and then fixed in the
-plan. DR-1 to DR-15 come from the first reading and DR-16 to DR-20 from a
-second reading of the fixed plan. A cover marked planned names a testbench run
+plan. DR-1 to DR-15 come from the first reading, DR-16 to DR-20 from a
+second reading of the fixed plan, and DR-21 to DR-27 from a reading of the
+specification after the line buffer, the return buffer and the register
+acknowledge had changed. A cover marked planned names a testbench run
 or check that does not exist yet.
 
 .. list-table::
@@ -176,3 +178,60 @@ or check that does not exist yet.
        against 0.992 with 2 beats and 0.929 with 1. The 6,144 added flops are
        in the top's area and power estimates.
      - workload (planned)
+   * - DR-21
+     - Full load needs exactly one sector per cycle, the memory return's peak.
+       With uniformly random return order the 3-beat queues still lose about
+       0.9 return slots in 1,000, which are never recovered, so a long window
+       reads below 57.6 GB/s.
+     - high
+     - Full throughput is stated for a fabric that returns each beat within 8
+       positions of its request, under which no partition gets more than 3
+       beats in 8 cycles and no queue fills. Freer orders stay correct at a
+       lower rate.
+     - workload (bounded reorder), random_mix (free shuffle) (planned)
+   * - DR-22
+     - A ``cfg_clk`` root gate that opened only for writes gives
+       ``cfg_rst_n`` no edges, so a register keeps its old value after the
+       reset, and reads see a stale ``STATUS``.
+     - medium
+     - The ``cfg_clk`` registers have no root gate, only load enables.
+     - reset_cfg (planned)
+   * - DR-23
+     - A header that states 16 sectors for a tile whose fields end in sector
+       0 lets decoding finish early. Its slots were freed while their fills
+       were outstanding, were requested again under the same id, and a late
+       beat landed in the next tile.
+     - medium
+     - A slot is freed only once its fill has landed and decoding has passed
+       it.
+     - random_mix (tiles with over-long length fields) (planned)
+   * - DR-24
+     - The top's storage was undercounted: 12 pixel credits per partition,
+       whole-beat fill registers and the register copies bring the top to
+       about 24,700 flops, with the north band near 29 um and the die near
+       295 x 247 um.
+     - medium
+     - The outline is derived from the first synthesis of the top, and the
+       per-unit counts are recorded in the run table.
+     - first synthesis and placement run
+   * - DR-25
+     - The idle budget of 15% of full-load power leaves about 3% for each idle
+       partition and about 4% for the top's leakage, ungated tree and
+       always-on flops, so it does not close on estimates alone.
+     - medium
+     - The idle power is measured per level from the first netlist, and a
+       miss is listed with its figure.
+     - power_ratio (planned)
+   * - DR-26
+     - After ``cfg_rst_n`` and then ``rst_n``, the core fetched the reset
+       values while the specification promised the values last written.
+     - low
+     - The core takes the current register contents after ``rst_n``, which
+       are the reset values for a register that ``cfg_rst_n`` cleared.
+     - reset_core, reset_cfg (planned)
+   * - DR-27
+     - ``rst_n`` during a BIST run was not specified.
+     - low
+     - The run is abandoned, MBIST bits [1:0] read 0, and the normal tag sweep
+       follows.
+     - reset_core (planned)

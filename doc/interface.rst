@@ -283,7 +283,9 @@ The fabric may send a beat only against a credit it holds. Each cycle with
 grants 10 credits in all. They are pulsed after each ``rst_n`` release, at most
 one per cycle, and each later credit returns one freed buffer entry. Any
 credit-to-beat latency is correct, but full throughput needs the fabric to
-send a beat within 4 cycles of receiving its credit. At ``rst_n`` the fabric
+send a beat within 4 cycles of receiving its credit, and to return each beat
+within 8 positions of its request's place in the request stream. Returns
+further out of order are correct, at a rate that can fall below the peak. At ``rst_n`` the fabric
 clears its credit count and drops all outstanding returns, and it
 sends no beat until it has been granted credits again.
 
@@ -472,10 +474,13 @@ No port accepts a transfer while the logic behind it is in reset.
      - The core sweeps the tags (256 cycles) and fetches the register image.
        Then ``STATUS.READY`` and ``tile_req_ready`` rise, and the 10 credits
        are pulsed. A request in the first cycle that ``tile_req_ready`` is
-       high is accepted and served with the values software last wrote. This
-       takes at most 2,000 ``clk`` cycles while ``cfg_clk`` runs. If
-       ``cfg_rst_n`` is asserted too, the core waits for its release and takes
-       the reset values.
+       high is accepted and served with the current contents of the
+       registers, which are the values software last wrote, or the reset
+       values for any register that a later ``cfg_rst_n`` cleared. This takes
+       at most 2,000 ``clk`` cycles while ``cfg_clk`` runs. If ``cfg_rst_n``
+       is asserted too, the core waits for its release and takes the reset
+       values. A BIST run in progress is abandoned: MBIST bits [1:0] read 0
+       until the next start, and the normal tag sweep follows.
    * - ``cfg_rst_n``
      - ``cfg_ack`` is low. A handshake in progress is abandoned, and its
        write may or may not have reached the core. The registers return to

@@ -482,15 +482,31 @@ four follows another to the same partition.
 
 These figures come from a queueing model with uniformly random destinations,
 a 10-cycle credit loop and a source that always has a beat ready. The return
-path thus holds 10 + 4 x 3 = 22 beats. The workload run measures the real
-rate.
+path thus holds 10 + 4 x 3 = 22 beats.
+
+Note that full load leaves no headroom. Four partitions need exactly one sector
+per cycle, which is the memory return's peak, so a return slot lost at the FIFO
+head is never recovered. With uniformly random destinations the 3-beat queues
+lose about 0.7 to 0.9 slots in 1,000, and each loss eats into the few cycles of data
+that the line buffers hold ahead of decode. Full throughput is therefore stated
+for a fabric that keeps its returns near request order: every beat leaves the
+fabric within 8 positions of its request's place in the request stream. The
+requests of busy partitions are interleaved by the round-robin arbiter, so no
+partition then receives more than 3 beats in any 8 cycles, while its fill bus
+takes 4 in that time, and no queue fills. Any other order is still returned
+correctly, at a rate that can fall below the peak. The workload run uses a
+fabric with this bounded reorder window, and the random-mix run shuffles
+freely.
 
 Line-buffer ring
 ----------------
 
 The line buffer is a ring of 32 sector slots. A tile's sectors take
-consecutive slots, and a slot is freed as soon as decoding has moved past both
-of its rows. The fetch unit requests the next sector whenever a slot is free
+consecutive slots, and a slot is freed once its fill has landed and decoding
+has moved past both of its rows. Waiting for the fill matters when a header
+states more sectors than the tile's fields use: decoding can finish before the
+last of them returns, and a slot freed early would be requested again under an
+id that is still outstanding. The fetch unit requests the next sector whenever a slot is free
 and a descriptor has sectors left to fetch.
 
 A sector's round trip is about 55 cycles (estimate). It takes about 9 cycles
@@ -708,8 +724,9 @@ clock ahead of the tree and the enable path is short by the insertion delay.
 A transfer is never presented to flops whose clock may be stopped. Either the
 capture register is always on, or the receiver's ready comes from an always-on
 flop and rises only once its gate is open. The ``mem_ret`` slices stay open
-while any request they serve is outstanding. The ``cfg_clk`` registers sit
-behind a gate that opens for a write. A root gate closes only after the SRAM
+while any request they serve is outstanding. The ``cfg_clk`` registers have
+no root gate. They are written through load enables, which synthesis turns into
+clock gates, so ``cfg_rst_n`` always sees edges and reads need no wake-up. A root gate closes only after the SRAM
 enables behind it are low, and all SRAM enables are zero in idle and in an
 idle partition.
 
