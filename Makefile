@@ -1,0 +1,18 @@
+# bingata-cdec build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD := build
+
+include tools/tools.mk
+include flow/lib/asap7.mk
+include flow/lib/flow.mk
+
+.PHONY: all FORCE
+all: cdec_part
+
+include flow/cdec_part/part.mk
+-include flow/bingata_cdec/top.mk

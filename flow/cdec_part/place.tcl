@@ -1,0 +1,42 @@
+# cdec_part placement
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. lib scan.tcl]
+flow::open_stage place [flow::env FLOW_BUILD]/scan.odb
+set build [flow::env FLOW_BUILD]
+
+flow::step "global placement"
+global_placement -timing_driven -density $place_density
+
+flow::step "stitch the scan chains"
+set order [scan::order $scan_cell_pattern $scan_chains $scan_bands]
+scan::stitch $order scan_in scan_out $scan_exclude_pattern
+
+flow::step "repair design rules"
+estimate_parasitics -placement
+repair_design
+
+# Stop if scan_en was left without a buffer tree
+set enable_loads [llength [get_pins -of_objects [get_nets -of_objects [get_ports scan_en]]]]
+puts "scan: scan_en drives $enable_loads pins at its port"
+if {$enable_loads > $scan_enable_fanout} {
+  flow::fail "scan_en is not buffered"
+}
+
+flow::step "detailed placement"
+detailed_placement
+check_placement
+
+flow::step "repair timing"
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+flow::check_constrained
+flow::check_macros $macro_orients
+flow::check_supplies
+flow::report_figures place
+flow::save placed 1
+write_verilog $build/placed.v

@@ -1,0 +1,67 @@
+# cdec_part settings
+
+source [file join [file dirname [info script]] .. lib flow.tcl]
+
+set design cdec_part
+
+# Floorplan
+set utilization 0.54
+set utilization_tolerance 0.03
+set aspect 1.5
+set aspect_tolerance 0.02
+set core_margin 1.08
+set site_name asap7sc7p5t
+set line_buffer_master fakeregfile_64x64
+set line_buffer_count 4
+set tile_buffer_master fakeregfile_128x64
+set tile_buffer_count 2
+set macro_halo 2.16
+set macro_orients {R0 MX MY R180}
+
+# Pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pins_south {fill_* preq_*}
+set pins_north {ret_*}
+set pins_west {disp_* clk rst_n test_mode scan_en scan_in* scan_out* mbist_*}
+
+# Power grid
+set strap_pitch 5.4
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_offset 0.3
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_offset 0.513
+
+# Reserved M6 bands
+# A band takes a third of two strap pitches and is centred in every other gap
+# between M6 strap pairs, so the top's buses over the partition cross no strap.
+set band_layer M6
+set band_period [expr {2 * $strap_pitch}]
+set band_height [expr {$band_period / 3}]
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# Scan
+# Only plain flops get a twin. The flops with an asynchronous reset
+# (DFFASRHQN), the reset synchronizer's among them, stay out of the chains.
+set scan_chains 4
+set scan_flop_pattern {DFFHQNx[123]_ASAP7_75t_*}
+set scan_twin_map {{^DFFHQN(x\d)} {SDFH\1}}
+set scan_cell_pattern {SDFHx*}
+set scan_bands 8
+set clock_gate_pattern {ICGx*}
+set scan_exclude_pattern {*_sync*}
+set scan_enable_fanout 16
+
+# Placement
+set place_density 0.70
+set setup_margin 10
+set placed_wns_floor -55
