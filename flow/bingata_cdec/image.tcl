@@ -1,0 +1,11 @@
+# bingata_cdec picture
+
+set build $::env(FLOW_BUILD)
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+read_def $build/placed.def
+
+# Leave out the supply mesh, which covers the cells
+save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build/placed.png

@@ -1,0 +1,112 @@
+# bingata_cdec placement
+
+source [file join [file dirname [info script]] setup.tcl]
+flow::open_stage place [flow::env FLOW_BUILD]/floorplan.odb
+set build [flow::env FLOW_BUILD]
+set reports $build/reports
+file mkdir $reports
+
+flow::step "global placement"
+# Units are held in their bands by region, so the density is that of a full band after
+# repair rather than of the whole core.
+global_placement -timing_driven -density $place_density
+
+flow::step "repair design rules"
+estimate_parasitics -placement
+repair_design
+
+flow::step "detailed placement"
+detailed_placement
+check_placement
+
+flow::step "repair timing"
+# Setup is repaired at the slow corner and hold at the fast one, each with a small
+# margin for the gap between placement estimates and extraction.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+flow::step "report timing"
+set summary [open $reports/place_timing.rpt w]
+puts $summary [format "%-6s %10s %12s %10s %12s" corner setup_wns setup_tns hold_wns hold_tns]
+foreach corner {slow fast} {
+    set line [format "%-6s %10.1f %12.1f %10.1f %12.1f" $corner \
+        [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+        [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+    puts $summary $line
+    puts "figure $line"
+}
+close $summary
+foreach corner {slow fast} {
+    report_checks -path_delay max -corner $corner -group_path_count 10 -fields {slew capacitance fanout} \
+        > $reports/place_setup_$corner.rpt
+    report_checks -path_delay min -corner $corner -group_path_count 10 -fields {slew capacitance fanout} \
+        > $reports/place_hold_$corner.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_design_rules.rpt
+
+flow::step "report the bands"
+# Bands and channels follow from where the partitions stand. Utilization counts every
+# placed cell, taps and buffers too, against the row area left beside the blocks.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {expr {$value / double($dbu)}}]
+set part_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $partition_master} {
+        set box [$inst getBBox]
+        lappend part_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+    }
+}
+set xs [lsort -real -unique [concat [lmap box $part_boxes {lindex $box 0}] [lmap box $part_boxes {lindex $box 2}]]]
+set ys [lsort -real -unique [concat [lmap box $part_boxes {lindex $box 1}] [lmap box $part_boxes {lindex $box 3}]]]
+lassign $xs array_lx west_ux east_lx array_ux
+lassign $ys array_ly south_uy north_ly array_uy
+lassign $core_box core_lx core_ly core_ux core_uy
+set bands [list \
+    west [list $core_lx $core_ly $array_lx $core_uy] \
+    south [list $array_lx $core_ly $core_ux $array_ly] \
+    north [list $array_lx $array_uy $core_ux $core_uy] \
+    channels [list $array_lx $array_ly $array_ux $array_uy]]
+set band_report [open $reports/place_bands.rpt w]
+puts $band_report [format "%-9s %8s %8s %10s %10s %6s" band width height cells_um2 free_um2 util]
+foreach {band box} $bands {
+    lassign $box lx ly ux uy
+    set used 0.0
+    set blocked 0.0
+    foreach inst [$block getInsts] {
+        set ibox [$inst getBBox]
+        set x0 [expr {max($lx, [$ibox xMin] / double($dbu))}]
+        set y0 [expr {max($ly, [$ibox yMin] / double($dbu))}]
+        set x1 [expr {min($ux, [$ibox xMax] / double($dbu))}]
+        set y1 [expr {min($uy, [$ibox yMax] / double($dbu))}]
+        if {$x1 <= $x0 || $y1 <= $y0} {
+            continue
+        }
+        set overlap [expr {($x1 - $x0) * ($y1 - $y0)}]
+        if {[[$inst getMaster] isBlock]} {
+            set blocked [expr {$blocked + $overlap}]
+        } else {
+            set used [expr {$used + $overlap}]
+        }
+    }
+    set free [expr {($ux - $lx) * ($uy - $ly) - $blocked}]
+    set line [format "%-9s %8.2f %8.2f %10.1f %10.1f %6.3f" $band [expr {$ux - $lx}] [expr {$uy - $ly}] $used $free [expr {$used / $free}]]
+    puts $band_report $line
+    puts "figure band $line"
+}
+set channel_line [format "channels %.2f um between columns, %.2f um between rows" [expr {$east_lx - $west_ux}] [expr {$north_ly - $south_uy}]]
+puts $band_report $channel_line
+puts "figure $channel_line"
+close $band_report
+
+flow::check_constrained
+flow::check_macros $macro_orients
+flow::check_supplies
+flow::report_figures place
+flow::save placed 1
+write_verilog $build/placed.v
