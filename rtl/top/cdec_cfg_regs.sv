@@ -1,0 +1,301 @@
+// Configuration registers
+
+module cdec_cfg_regs (
+  // Register port
+  input  logic              cfg_clk,
+  input  logic              cfg_rst_n_sync,
+  input  logic              cfg_req,
+  output logic              cfg_ack,
+  input  logic              cfg_write,
+  input  logic [5:0]        cfg_addr,
+  input  logic [31:0]       cfg_wdata,
+  output logic [31:0]       cfg_rdata,
+
+  // Core copies
+  input  logic              clk,
+  input  logic              rst_n_sync,
+  output logic [3:0]        part_enable,
+  output logic [31:0]       header_base,
+  output logic [15:0][31:0] clear_color,
+
+  // Reset sequence and status
+  output logic              sweep_start,
+  input  logic              sweeping,
+  input  logic              idle,
+  output logic              sequence_done
+);
+
+  localparam logic [5:0] CONTROL = 6'h00;
+  localparam logic [5:0] HEADER_BASE = 6'h01;
+  localparam logic [5:0] STATUS = 6'h02;
+
+  typedef enum logic [1:0] {
+    PORT_IDLE,
+    PORT_WAIT_CORE,
+    PORT_WAIT_IMAGE,
+    PORT_WAIT_RELEASE
+  } port_state_t;
+
+  // Pin registers
+  logic        request;
+  logic        write;
+  logic [5:0]  address;
+  logic [31:0] write_data;
+
+  always_ff @(posedge cfg_clk) begin
+    if (!cfg_rst_n_sync) begin
+      request <= 1'b0;
+    end else begin
+      request <= cfg_req;
+    end
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    write <= cfg_write;
+    address <= cfg_addr;
+    write_data <= cfg_wdata;
+  end
+
+  // Crossings
+  logic core_alive;
+  logic hold_request;
+  logic hold_invalidate;
+  logic hold_ack;
+  logic hold_ack_cfg;
+  logic hold_request_core;
+  logic image_need;
+  logic image_need_cfg;
+  logic ready_cfg;
+  logic idle_cfg;
+  logic sweeping_cfg;
+
+  cdec_bit_sync u_core_alive (
+    .clk(cfg_clk),
+    .rst_n(cfg_rst_n_sync),
+    .data_in(rst_n_sync),
+    .data_out(core_alive)
+  );
+
+  cdec_bit_sync u_hold_ack (
+    .clk(cfg_clk),
+    .rst_n(cfg_rst_n_sync),
+    .data_in(hold_ack),
+    .data_out(hold_ack_cfg)
+  );
+
+  cdec_bit_sync u_image_need (
+    .clk(cfg_clk),
+    .rst_n(cfg_rst_n_sync),
+    .data_in(image_need),
+    .data_out(image_need_cfg)
+  );
+
+  cdec_bit_sync u_ready (
+    .clk(cfg_clk),
+    .rst_n(cfg_rst_n_sync),
+    .data_in(sequence_done),
+    .data_out(ready_cfg)
+  );
+
+  cdec_bit_sync u_idle (
+    .clk(cfg_clk),
+    .rst_n(cfg_rst_n_sync),
+    .data_in(idle),
+    .data_out(idle_cfg)
+  );
+
+  cdec_bit_sync u_sweeping (
+    .clk(cfg_clk),
+    .rst_n(cfg_rst_n_sync),
+    .data_in(sweeping),
+    .data_out(sweeping_cfg)
+  );
+
+  cdec_bit_sync u_hold_request (
+    .clk(clk),
+    .rst_n(rst_n_sync),
+    .data_in(hold_request),
+    .data_out(hold_request_core)
+  );
+
+  // Register file
+  logic [3:0]        part_enable_register;
+  logic [31:0]       header_base_register;
+  logic [15:0][31:0] clear_color_register;
+  port_state_t       port_state;
+  logic              port_write;
+  logic              known;
+  logic              invalidate;
+  logic [31:0]       read_data;
+
+  assign port_write = port_state == PORT_IDLE && request && !cfg_ack && write && !hold_ack_cfg;
+  assign known = address == CONTROL || address == HEADER_BASE || address[5:4] == 2'b01;
+  assign invalidate = (address == CONTROL && write_data[0]) || address == HEADER_BASE;
+
+  always_ff @(posedge cfg_clk) begin
+    if (!cfg_rst_n_sync) begin
+      part_enable_register <= 4'hF;
+      header_base_register <= 32'd0;
+      clear_color_register <= '0;
+    end else if (port_write) begin
+      if (address == CONTROL) begin
+        part_enable_register <= write_data[7:4];
+      end
+      if (address == HEADER_BASE) begin
+        header_base_register <= write_data;
+      end
+      if (address[5:4] == 2'b01) begin
+        clear_color_register[address[3:0]] <= write_data;
+      end
+    end
+  end
+
+  always_comb begin
+    read_data = 32'd0;
+    if (address == CONTROL) begin
+      read_data = {24'd0, part_enable_register, 4'd0};
+    end else if (address == HEADER_BASE) begin
+      read_data = header_base_register;
+    end else if (address == STATUS) begin
+      read_data = {29'd0, sweeping_cfg, idle_cfg, ready_cfg};
+    end else if (address[5:4] == 2'b01) begin
+      read_data = clear_color_register[address[3:0]];
+    end
+  end
+
+  // Port handshake
+  // A write that the core must apply holds the register image stable until
+  // the core acknowledges. While the core is in reset the write is
+  // acknowledged at once, because the core fetches the image after reset.
+  logic acknowledge;
+  logic read;
+
+  assign read = port_state == PORT_IDLE && request && !cfg_ack && !write;
+
+  always_ff @(posedge cfg_clk) begin
+    if (!cfg_rst_n_sync) begin
+      port_state <= PORT_IDLE;
+      hold_request <= 1'b0;
+      hold_invalidate <= 1'b0;
+    end else begin
+      case (port_state)
+        PORT_IDLE: begin
+          if (port_write && known && core_alive) begin
+            port_state <= PORT_WAIT_CORE;
+            hold_request <= 1'b1;
+            hold_invalidate <= invalidate;
+          end else if (read || port_write) begin
+            port_state <= PORT_WAIT_RELEASE;
+          end else if (image_need_cfg && core_alive && !hold_ack_cfg && !request) begin
+            port_state <= PORT_WAIT_IMAGE;
+            hold_request <= 1'b1;
+            hold_invalidate <= 1'b0;
+          end
+        end
+        PORT_WAIT_CORE: begin
+          if (hold_ack_cfg || !core_alive) begin
+            port_state <= PORT_WAIT_RELEASE;
+            hold_request <= 1'b0;
+          end
+        end
+        PORT_WAIT_IMAGE: begin
+          if (hold_ack_cfg || !core_alive) begin
+            port_state <= PORT_IDLE;
+            hold_request <= 1'b0;
+          end
+        end
+        PORT_WAIT_RELEASE: begin
+          if (!request) begin
+            port_state <= PORT_IDLE;
+          end
+        end
+        default: begin
+          port_state <= PORT_IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign acknowledge = read || (port_write && !(known && core_alive))
+                       || (port_state == PORT_WAIT_CORE && (hold_ack_cfg || !core_alive));
+
+  always_ff @(posedge cfg_clk or negedge cfg_rst_n_sync) begin
+    if (!cfg_rst_n_sync) begin
+      cfg_ack <= 1'b0;
+    end else if (acknowledge) begin
+      cfg_ack <= 1'b1;
+    end else if (port_state == PORT_WAIT_RELEASE && !request) begin
+      cfg_ack <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    if (read) begin
+      cfg_rdata <= read_data;
+    end
+  end
+
+  // Core side: copy the whole image while the register side holds it
+  typedef enum logic [1:0] {
+    CORE_IDLE,
+    CORE_WAIT_SWEEP,
+    CORE_ACKED
+  } core_state_t;
+
+  core_state_t core_state;
+  logic        copy;
+
+  assign copy = core_state == CORE_IDLE && hold_request_core;
+  assign sweep_start = copy && hold_invalidate;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      core_state <= CORE_IDLE;
+      hold_ack <= 1'b0;
+      image_need <= 1'b1;
+      part_enable <= 4'hF;
+      sequence_done <= 1'b0;
+    end else begin
+      case (core_state)
+        CORE_IDLE: begin
+          if (copy) begin
+            image_need <= 1'b0;
+            part_enable <= part_enable_register;
+            if (hold_invalidate) begin
+              core_state <= CORE_WAIT_SWEEP;
+            end else begin
+              core_state <= CORE_ACKED;
+              hold_ack <= 1'b1;
+            end
+          end
+        end
+        CORE_WAIT_SWEEP: begin
+          if (!sweeping) begin
+            core_state <= CORE_ACKED;
+            hold_ack <= 1'b1;
+          end
+        end
+        CORE_ACKED: begin
+          if (!hold_request_core) begin
+            core_state <= CORE_IDLE;
+            hold_ack <= 1'b0;
+          end
+        end
+        default: begin
+          core_state <= CORE_IDLE;
+        end
+      endcase
+      if (!image_need && !sweeping) begin
+        sequence_done <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (copy) begin
+      header_base <= header_base_register;
+      clear_color <= clear_color_register;
+    end
+  end
+
+endmodule

@@ -1,0 +1,175 @@
+// Test access port
+
+module cdec_jtag_tap (
+  input  logic       tck,
+  input  logic       trst_n,
+  input  logic       tms,
+  input  logic       tdi,
+  output logic       tdo,
+
+  // Memory BIST, core clock side
+  output logic       bist_request,
+  input  logic       bist_ack,
+  input  logic       bist_running,
+  input  logic       bist_done,
+  input  logic       bist_top_fail,
+  input  logic [3:0] bist_part_fail
+);
+
+  localparam logic [3:0] IDCODE = 4'b0001;
+  localparam logic [3:0] MBIST = 4'b0100;
+  localparam logic [31:0] IDCODE_VALUE = 32'h10C4_0001;
+
+  typedef enum logic [3:0] {
+    TEST_LOGIC_RESET,
+    RUN_TEST_IDLE,
+    SELECT_DR_SCAN,
+    CAPTURE_DR,
+    SHIFT_DR,
+    EXIT1_DR,
+    PAUSE_DR,
+    EXIT2_DR,
+    UPDATE_DR,
+    SELECT_IR_SCAN,
+    CAPTURE_IR,
+    SHIFT_IR,
+    EXIT1_IR,
+    PAUSE_IR,
+    EXIT2_IR,
+    UPDATE_IR
+  } tap_state_t;
+
+  logic tap_rst_n;
+
+  cdec_reset_sync u_reset (
+    .clk(tck),
+    .rst_n(trst_n),
+    .sync_rst_n(tap_rst_n)
+  );
+
+  // Status from the core clock
+  logic       ack_sync;
+  logic [6:0] status;
+  logic [6:0] status_sync;
+
+  cdec_bit_sync u_ack (
+    .clk(tck),
+    .rst_n(tap_rst_n),
+    .data_in(bist_ack),
+    .data_out(ack_sync)
+  );
+
+  assign status = {bist_part_fail, bist_top_fail, bist_done, bist_running};
+
+  for (genvar b = 0; b < 7; b++) begin : g_status
+    cdec_bit_sync u_status (
+      .clk(tck),
+      .rst_n(tap_rst_n),
+      .data_in(status[b]),
+      .data_out(status_sync[b])
+    );
+  end
+
+  // State machine
+  tap_state_t state;
+  tap_state_t state_next;
+
+  always_comb begin
+    case (state)
+      TEST_LOGIC_RESET: state_next = tms ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
+      RUN_TEST_IDLE: state_next = tms ? SELECT_DR_SCAN : RUN_TEST_IDLE;
+      SELECT_DR_SCAN: state_next = tms ? SELECT_IR_SCAN : CAPTURE_DR;
+      CAPTURE_DR: state_next = tms ? EXIT1_DR : SHIFT_DR;
+      SHIFT_DR: state_next = tms ? EXIT1_DR : SHIFT_DR;
+      EXIT1_DR: state_next = tms ? UPDATE_DR : PAUSE_DR;
+      PAUSE_DR: state_next = tms ? EXIT2_DR : PAUSE_DR;
+      EXIT2_DR: state_next = tms ? UPDATE_DR : SHIFT_DR;
+      UPDATE_DR: state_next = tms ? SELECT_DR_SCAN : RUN_TEST_IDLE;
+      SELECT_IR_SCAN: state_next = tms ? TEST_LOGIC_RESET : CAPTURE_IR;
+      CAPTURE_IR: state_next = tms ? EXIT1_IR : SHIFT_IR;
+      SHIFT_IR: state_next = tms ? EXIT1_IR : SHIFT_IR;
+      EXIT1_IR: state_next = tms ? UPDATE_IR : PAUSE_IR;
+      PAUSE_IR: state_next = tms ? EXIT2_IR : PAUSE_IR;
+      EXIT2_IR: state_next = tms ? UPDATE_IR : SHIFT_IR;
+      UPDATE_IR: state_next = tms ? SELECT_DR_SCAN : RUN_TEST_IDLE;
+      default: state_next = TEST_LOGIC_RESET;
+    endcase
+  end
+
+  always_ff @(posedge tck) begin
+    if (!tap_rst_n) begin
+      state <= TEST_LOGIC_RESET;
+    end else begin
+      state <= state_next;
+    end
+  end
+
+  // Instruction register
+  logic [3:0] instruction;
+  logic [3:0] instruction_shift;
+
+  always_ff @(posedge tck) begin
+    if (!tap_rst_n || state == TEST_LOGIC_RESET) begin
+      instruction <= IDCODE;
+    end else if (state == UPDATE_IR) begin
+      instruction <= instruction_shift;
+    end
+  end
+
+  always_ff @(posedge tck) begin
+    if (state == CAPTURE_IR) begin
+      instruction_shift <= 4'b0101;
+    end else if (state == SHIFT_IR) begin
+      instruction_shift <= {tdi, instruction_shift[3:1]};
+    end
+  end
+
+  // Data registers share one shift register, with tdi entering at the
+  // selected register's top bit
+  logic [31:0] data_shift;
+
+  always_ff @(posedge tck) begin
+    if (state == CAPTURE_DR) begin
+      if (instruction == IDCODE) begin
+        data_shift <= IDCODE_VALUE;
+      end else if (instruction == MBIST) begin
+        data_shift <= {25'd0, status_sync};
+      end else begin
+        data_shift <= 32'd0;
+      end
+    end else if (state == SHIFT_DR) begin
+      if (instruction == IDCODE) begin
+        data_shift <= {tdi, data_shift[31:1]};
+      end else if (instruction == MBIST) begin
+        data_shift <= {24'd0, tdi, data_shift[7:1]};
+      end else begin
+        data_shift <= {31'd0, tdi};
+      end
+    end
+  end
+
+  // BIST start request
+  always_ff @(posedge tck) begin
+    if (!tap_rst_n) begin
+      bist_request <= 1'b0;
+    end else if (state == UPDATE_DR && instruction == MBIST && data_shift[0] && !ack_sync) begin
+      bist_request <= 1'b1;
+    end else if (ack_sync) begin
+      bist_request <= 1'b0;
+    end
+  end
+
+  // Test data out, on the falling edge
+  always_ff @(negedge tck) begin
+    if (!tap_rst_n) begin
+      tdo <= 1'b0;
+    end else if (state == SHIFT_IR) begin
+      tdo <= instruction_shift[0];
+    end else if (state == SHIFT_DR) begin
+      tdo <= data_shift[0];
+    end else begin
+      tdo <= 1'b0;
+    end
+  end
+
+endmodule
