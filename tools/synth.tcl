@@ -35,7 +35,10 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Infer clock gates on register enables
-set_clock_gating -cells [setting SYNTH_CLOCK_GATE]
+# Up to 64 bits share a gate; the tree behind it comes from clock tree
+# synthesis. Left to itself synthesis gave one gate to every six bits, and
+# the gates alone took 8% of the top's cells.
+set_clock_gating -cells [setting SYNTH_CLOCK_GATE] -max_bits [setting SYNTH_GATE_BITS 64]
 
 # Raise the size of the largest memory built from flops, where a level asks
 if {[info exists ::env(SYNTH_MEMORY_LIMIT)]} {
