@@ -16,3 +16,5 @@ all: cdec_part
 
 include flow/cdec_part/part.mk
 -include flow/bingata_cdec/top.mk
+-include scripts/checks.mk
+-include scripts/ci.mk

@@ -1,0 +1,34 @@
+# Checks of every landing
+
+.PHONY: ci ci-model ci-function ci-layout ci-early
+
+ci: ci-model ci-function ci-layout ci-early
+	@echo "ci: every check passed"
+
+# Reference model and its generated cases
+ci-model:
+	@echo "== reference model"
+	python3 model/test_model.py
+	@echo "== test cases against their generator"
+	python3 model/make_cases.py
+	git diff --exit-code --stat -- tests/cases/pool
+
+# Specification's limits, design description and bench at both levels
+ci-function:
+	@echo "== partition: lock, design, bench"
+	signoff run signoff/cdec_part.toml --only lock,design,bench
+	@echo "== top: lock, design, bench"
+	signoff run signoff/bingata_cdec.toml --only lock,design,bench
+
+# Partition through global placement, its equivalence and floorplan checks
+ci-layout:
+	@echo "== partition flow through placement"
+	$(MAKE) cdec_part-place cdec_part-equiv cdec_part-check cdec_part-check-test cdec_part-abstract
+
+# Constraints of both levels before routing
+ci-early:
+	@echo "== partition: early sign-off on the placed layout"
+	signoff run signoff/cdec_part.toml --early $(BUILD)/cdec_part/placed.def
+	@echo "== top: early sign-off on the synthesized netlist"
+	$(MAKE) bingata_cdec-synth
+	signoff run signoff/bingata_cdec.toml --early $(BUILD)/bingata_cdec/synth.v

@@ -1,0 +1,79 @@
+# bingata_cdec, the top level
+
+include = "signoff/bingata_cdec.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/bingata_cdec/synth.v"
+def = "build/bingata_cdec/final.def"
+gds = "build/bingata_cdec/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/bingata_cdec/bingata_cdec.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bingata_cdec/bingata_cdec.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/bingata_cdec/bingata_cdec.sdc"]
+
+# Color cache and fabric ports
+[[timing.port]]
+name = "tile_*"
+modes = ["func", "mbist"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "mem_*"
+modes = ["func", "mbist"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Hardened partition
+[[macro]]
+name = "cdec_part"
+lef = "build/cdec_part/views/cdec_part.lef"
+gds = "build/cdec_part/final.gds"
+lib = { slow = "build/cdec_part/views/cdec_part_slow.lib", fast = "build/cdec_part/views/cdec_part_fast.lib" }
+
+# Metadata SRAMs
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n", "trst_n"]
+modes = ["func", "mbist"]
+reason = "each pin reaches only its domain's reset synchronizer"
+
+# Power
+[power]
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
