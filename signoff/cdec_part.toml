@@ -50,6 +50,15 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
 
+# Top-level SRAMs, for the bench that tests the partition where it stands
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
