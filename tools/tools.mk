@@ -13,8 +13,9 @@ SYNTH_CLOCK_GATE := ICGx1_ASAP7_75t_R
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* \
   ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL
 
-# Place and route
+# Place and route, with the router's own commands behind hooks
 PNR := laypnr -threads $(THREADS) -exit
+PNR_HOOKS := tools/pnr_hooks.tcl
 
 # Simulation
 SIM := poppy sim
@@ -27,4 +28,4 @@ EQUIV_PREPARE := tools/equiv_prepare.sh
 # Versions, part of every stage's stamp
 TOOL_VERSIONS := $(shell gatesyn --version 2>&1 | head -1; laypnr -version 2>&1 | head -1; eqcheck --version 2>&1 | head -1)
 
-export SYNTH_DONT_USE SYNTH_CLOCK_GATE THREADS
+export SYNTH_DONT_USE SYNTH_CLOCK_GATE THREADS PNR_HOOKS

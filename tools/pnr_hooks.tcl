@@ -1,0 +1,31 @@
+# Place-and-route hooks
+
+namespace eval pnr {}
+
+# Build the clock tree with a bound on skew
+# The tree builder otherwise spends skew on timing.
+proc pnr::clock_tree {max_skew} {
+  clock_tree_synthesis -max_skew $max_skew
+}
+
+# Count the router's violations afresh and write them to a report
+# The check returns nothing, so the entries of its report are counted.
+proc pnr::route_violations {report} {
+  detailed_route -check_only -output_drc $report
+  set handle [open $report]
+  set count [regexp -all -line {^violation type:} [read $handle]]
+  close $handle
+  return $count
+}
+
+# Count opens, dead ends and loops in the routed metal
+proc pnr::wiring_faults {} {
+  check_wiring
+}
+
+# Repair timing and limits on extracted wires, then route and extract again
+proc pnr::repair_routed {rules setup_margin hold_margin slew_margin} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules] \
+    -design_args [list -slew_margin $slew_margin -cap_margin $slew_margin]
+}
