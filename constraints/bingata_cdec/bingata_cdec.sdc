@@ -58,7 +58,13 @@ set register [at_mean_arrival cfg_clk]
 set tap [at_mean_arrival tck]
 
 # Color cache, north edge
-set tile_inputs [get_ports {tile_req_valid tile_req_data[*] tile_ret_ready}]
+# Bits 63 to 48 of tile_req_data are reserved and read by nothing. They take no delay,
+# since the timer counts an unread port with a delay from a reference pin as an endpoint.
+set tile_data {}
+for {set bit 0} {$bit < 48} {incr bit} {
+    lappend tile_data "tile_req_data\[$bit\]"
+}
+set tile_inputs [get_ports [concat tile_req_valid $tile_data tile_ret_ready]]
 set tile_outputs [get_ports {tile_req_ready tile_ret_valid tile_ret_data[*] tile_ret_tag[*] tile_ret_quad[*]}]
 set_input_delay {*}$core -max 450 $tile_inputs
 set_input_delay {*}$core -min 0 $tile_inputs
@@ -132,4 +138,12 @@ set_false_path -hold -from [get_ports trst_n]
 foreach {from to} {cfg_clk clk clk cfg_clk tck clk clk tck} {
     set_max_delay $clk_period -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
     set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+}
+
+# Test controls in the flow's own mode
+# scan_en and test_mode change only between shift and capture, at the shift clock, and the
+# shift mode signs them off at 10 ns. Without this bound their paths into the cfg_clk chain
+# would be held to the core cycle of the crossings above.
+if {$mode eq "impl"} {
+    set_max_delay 10000 -from [get_ports {scan_en test_mode}]
 }

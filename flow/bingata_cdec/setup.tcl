@@ -47,11 +47,39 @@ set bump_size 16.0
 set signal_layers M2-M7
 set clock_layers M4-M7
 
-# Scan twins, for sizing
+# Scan
+# The TAP and the synchronizers stay plain. The transfer flops have an asynchronous clear,
+# which no scan flop of the kit has, so the flop pattern already leaves them out.
 set scan_flop_pattern {DFFHQNx[123]_ASAP7_75t_*}
 set scan_twin_map {{^DFFHQN(x\d)} {SDFH\1}}
+set scan_keep_plain {u_jtag_tap.* *.stage1* *.stage2*}
+set scan_cell_pattern {SDFHx*}
+set clock_gate_pattern {ICGx*}
+set scan_core_chains 16
+set scan_bands 2
+set scan_enable_fanout 16
 
 # Placement
 set place_density 0.70
 set setup_margin 10
 set hold_margin 10
+
+# Clock tree
+# Clock wires are estimated as M5, where the tree is routed, in place of the
+# platform's average of 51 ohm/um.
+set clock_wire_layer M5
+set clock_max_skew 30
+set clock_cell_patterns {BUF* INV*}
+set sram_clock_pin clk
+set sram_leaf_tries 12
+set sram_clock_buffer BUFx12f_ASAP7_75t_R
+set sram_buffer_offset 2.0
+set macro_clock_offset 40
+
+# Routing
+set route_setup_margin 10
+set slew_margin 10
+set route_wns_floor -20
+set route_iterations 64
+# Every threshold needs its own fillers, since the implant layers must run on along the row
+set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 set flow::stage abstract
 flow::read_kit slow
-read_db [flow::env FLOW_BUILD]/placed.odb
+read_db [flow::env FLOW_BUILD]/final.odb
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -22,8 +22,7 @@ foreach obstruction [$block getObstructions] {
 }
 set bands [lsort -integer -index 0 $bands]
 
-# Block every layer below the bands in full, and the band layer between bands,
-# since the partition's own routes will fill them after this early view
+# Block every layer below the bands in full, and the band layer between bands
 foreach layer [$tech getLayers] {
   if {[$layer getType] ne "ROUTING"} {
     continue
@@ -45,3 +44,4 @@ puts "[llength $bands] bands left open on $band_layer"
 
 flow::step "write the abstract"
 write_abstract_lef -bloat_factor 0 [flow::env FLOW_BUILD]/cdec_part.lef
+puts "view: wrote [flow::env FLOW_BUILD]/cdec_part.lef"

@@ -54,14 +54,38 @@ if {[llength $line_buffers] != $line_buffer_count || [llength $tile_buffers] != 
 }
 
 flow::step "size the core"
-# Round the core to whole sites and rows, width over height at the aspect
+# Round the core to whole rows and sites, width over height at the aspect
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set core_area [expr {($std_area + $macro_area) / $utilization}]
 set core_width [expr {sqrt($core_area * $aspect)}]
 set core_height [expr {$core_area / $core_width}]
 set rows [expr {round($core_height / $row_height)}]
-set sites [expr {round($core_width / $site_width)}]
+
+# Round the rows so that both macro rows have their M4 pins on tracks
+# The macros stand flush with the south and north core edges. The M4 tracks
+# are laid through the line buffers' pins, and the row count is moved by up to
+# a few rows until the flipped tile buffers' pins fall on the same tracks.
+set pin_layer [[ord::get_db_tech] findLayer $pin_layer_horizontal]
+set pin_pitch [$pin_layer getPitch]
+set core_y0_dbu [expr {round($core_margin * $dbu)}]
+set south_pin [flow::pin_height [[lindex $line_buffers 0] getMaster] $pin_layer 0]
+set tile_master [[lindex $tile_buffers 0] getMaster]
+set north_pin [flow::pin_height $tile_master $pin_layer 1]
+set track_offset [expr {($core_y0_dbu + $south_pin) % $pin_pitch}]
+set wanted_rows $rows
+foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8} {
+  set candidate [expr {$wanted_rows + $step}]
+  set north_y [expr {$core_y0_dbu + $candidate * [$site getHeight] - [$tile_master getHeight] + $north_pin}]
+  if {($north_y - $track_offset) % $pin_pitch == 0} {
+    set rows $candidate
+    break
+  }
+}
+if {($north_y - $track_offset) % $pin_pitch} {
+  flow::fail "no row count near $wanted_rows puts the tile buffers' pins on tracks"
+}
+set sites [expr {round($rows * $row_height * $aspect / $site_width)}]
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 puts [format "cells %.1f um2 with scan flops, macros %.1f um2, target %.0f%%" $std_area $macro_area [expr {100 * $utilization}]]
@@ -75,6 +99,9 @@ initialize_floorplan -site [$site getName] \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 source [flow::env PLATFORM_DIR]/openRoad/make_tracks.tcl
+flow::shift_tracks $pin_layer $track_offset
+puts [format "core rounded from %d to %d rows, %s tracks at offset %.3f um" $wanted_rows $rows \
+  $pin_layer_horizontal [expr {double($track_offset) / $dbu}]]
 
 flow::step "place the macros"
 set core_x0 $core_margin
@@ -115,6 +142,8 @@ foreach inst [concat $line_buffers $tile_buffers] {
   $inst setPlacementStatus FIRM
 }
 flow::check_macros $macro_orients
+flow::check_macro_pins $pin_layer
+flow::cover_macro_pins $pin_layer [[ord::get_db_tech] findLayer $pin_layer_vertical]
 
 flow::step "cut rows and place taps"
 tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \

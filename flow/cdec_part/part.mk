@@ -6,18 +6,28 @@ PART_RTL := rtl/common/cdec_pkg.sv \
   $(sort $(wildcard rtl/part/*.sv))
 PART_SDC := constraints/cdec_part/cdec_part.sdc
 PART_MACROS := fakeregfile_64x64 fakeregfile_128x64
-PART_SETUP := flow/lib/flow.tcl flow/cdec_part/setup.tcl flow/lib/asap7.mk tools/tools.mk
+PART_SETUP := flow/lib/flow.tcl flow/cdec_part/setup.tcl flow/lib/asap7.mk tools/tools.mk tools/pnr_hooks.tcl
 
 $(PART)/%: export MACRO_LEFS := $(call macro_lefs,$(PART_MACROS))
 $(PART)/%: export LIBS_SLOW := $(call asap7_cells,SS) $(call macro_libs,$(PART_MACROS))
 $(PART)/%: export LIBS_FAST := $(call asap7_cells,FF) $(call macro_libs,$(PART_MACROS))
 $(PART)/%: export FLOW_TOP := cdec_part
 
-.PHONY: cdec_part cdec_part-synth cdec_part-floorplan cdec_part-scan cdec_part-place \
-  cdec_part-timing cdec_part-abstract cdec_part-image cdec_part-check cdec_part-check-test \
-  cdec_part-equiv
+PART_MODES := func shift mbist
+PART_GDS_EMPTY := fakeregfile_.*
 
-cdec_part: cdec_part-timing cdec_part-abstract cdec_part-image cdec_part-check
+# The ECO stage runs only when its fix list exists, and the final layout then
+# comes from it
+PART_ECO_LIST ?= flow/cdec_part/eco.list
+PART_LAYOUT := $(if $(wildcard $(PART_ECO_LIST)),eco,routed)
+
+.PHONY: cdec_part cdec_part-placed cdec_part-synth cdec_part-floorplan cdec_part-scan cdec_part-place \
+  cdec_part-timing cdec_part-abstract cdec_part-image cdec_part-check cdec_part-check-test \
+  cdec_part-equiv cdec_part-cts cdec_part-route cdec_part-eco cdec_part-finish cdec_part-final-timing \
+  cdec_part-gds cdec_part-views cdec_part-final-image
+
+cdec_part: cdec_part-views cdec_part-final-timing cdec_part-final-image cdec_part-check
+cdec_part-placed: cdec_part-timing cdec_part-image cdec_part-check
 cdec_part-synth: $(PART)/synth.v
 cdec_part-floorplan: $(PART)/floorplan.odb
 cdec_part-scan: $(PART)/scan.odb
@@ -26,6 +36,14 @@ cdec_part-timing: $(PART)/reports/timing.rpt
 cdec_part-abstract: $(PART)/cdec_part.lef $(PART)/cdec_part_slow.lib $(PART)/cdec_part_fast.lib
 cdec_part-image: $(PART)/placed.png
 cdec_part-equiv: $(PART)/equiv/pass
+cdec_part-cts: $(PART)/cts.odb
+cdec_part-route: $(PART)/routed.odb
+cdec_part-eco: $(PART)/eco.odb
+cdec_part-finish: $(PART)/final.odb
+cdec_part-final-timing: $(foreach mode,$(PART_MODES),$(PART)/reports/final_$(mode)/timing.rpt)
+cdec_part-gds: $(PART)/final.gds
+cdec_part-views: cdec_part-abstract cdec_part-gds $(PART)/final.v $(PART)/final.sdc
+cdec_part-final-image: $(PART)/final.png
 
 # Synthesis
 $(PART)/synth.stamp: FORCE
@@ -63,15 +81,8 @@ $(PART)/placed.odb $(PART)/placed.def $(PART)/placed.v &: $(PART)/place.stamp
 $(PART)/reports/timing.rpt: $(PART)/placed.odb flow/cdec_part/timing.tcl $(PART_SDC)
 	@$(call run_layout,cdec_part,timing,timing)
 
-# Views for the top
-$(PART)/cdec_part.lef: $(PART)/placed.odb flow/cdec_part/abstract.tcl
-	@$(call run_layout,cdec_part,abstract,abstract)
-
-$(PART)/cdec_part_%.lib: $(PART)/placed.odb flow/cdec_part/timing_view.tcl $(PART_SDC)
-	@$(call run_layout,cdec_part,timing_view,timing_view_$*,FLOW_CORNER=$* SDC_NO_DRIVER=1)
-
 $(PART)/placed.png: $(PART)/placed.def flow/cdec_part/image.tcl
-	@echo "== CDEC_PART picture"
+	@echo "== CDEC_PART picture of the placement"
 	@FLOW_BUILD=$(PART) $(IMAGE) flow/cdec_part/image.tcl > $(PART)/logs/image.log 2>&1
 	@test -s $@
 
@@ -101,3 +112,73 @@ $(PART)/equiv/pass: $(PART)/placed.v $(PART_RTL) $(EQUIV_PREPARE)
 	@$(EQUIV_PREPARE) cdec_part $(PART) "$(PART_RTL)" "$(call asap7_cells,SS) $(call macro_libs,$(PART_MACROS))"
 	@cd $$(realpath $(PART)/equiv) && $(EQUIV_RUN) 2>&1 | tee run.log | tail -3
 	@touch $@
+
+# Clock tree and repair
+$(PART)/cts.stamp: $(PART)/placed.odb FORCE
+	@$(call stamp,$(PART)/placed.odb $(PART_SDC) $(PART_SETUP) flow/cdec_part/cts.tcl)
+
+$(PART)/cts.odb: $(PART)/cts.stamp
+	@$(call run_layout,cdec_part,cts,cts)
+
+# Global and detailed route
+$(PART)/route.stamp: $(PART)/cts.odb FORCE
+	@$(call stamp,$(PART)/cts.odb $(PART_SDC) $(PART_SETUP) flow/cdec_part/route.tcl)
+
+$(PART)/routed.odb $(PART)/routed.def $(PART)/routed_slow.spef $(PART)/routed_fast.spef &: $(PART)/route.stamp
+	@$(call run_layout,cdec_part,route,route)
+
+# Scripted fixes on the routed layout
+$(PART)/eco.stamp: $(PART)/routed.odb FORCE
+	@$(call stamp,$(PART)/routed.odb $(PART)/routed_slow.spef $(PART)/routed_fast.spef $(PART_ECO_LIST) \
+	  $(PART_SDC) $(PART_SETUP) flow/cdec_part/eco.tcl)
+
+$(PART)/eco.odb $(PART)/eco.def &: $(PART)/eco.stamp
+	@$(call run_layout,cdec_part,eco,eco,FLOW_ECO_LIST=$(PART_ECO_LIST))
+
+# Final layout, netlist, constraints and parasitics
+$(PART)/finish.stamp: $(PART)/$(PART_LAYOUT).odb FORCE
+	@$(call stamp,$(PART)/$(PART_LAYOUT).odb $(PART_SDC) $(PART_SETUP) flow/cdec_part/finish.tcl)
+
+$(PART)/final.odb $(PART)/final.def $(PART)/final.v $(PART)/final.sdc \
+  $(PART)/final_slow.spef $(PART)/final_fast.spef &: $(PART)/finish.stamp
+	@$(call run_layout,cdec_part,finish,finish,FLOW_SOURCE=$(PART_LAYOUT))
+
+# Final timing of every mode at both corners
+PART_TIMING_STAMPS := $(foreach mode,$(PART_MODES),$(PART)/reports/final_$(mode)/timing.stamp)
+.SECONDARY: $(PART_TIMING_STAMPS)
+
+$(PART_TIMING_STAMPS): $(PART)/reports/final_%/timing.stamp: $(PART)/final.odb FORCE
+	@$(call stamp,$(PART)/final.odb $(PART)/final_slow.spef $(PART)/final_fast.spef \
+	  $(PART_SDC) $(PART_SETUP) flow/cdec_part/timing.tcl)
+
+$(PART)/reports/final_%/timing.rpt: $(PART)/reports/final_%/timing.stamp
+	@$(call run_layout,cdec_part,timing,timing_final_$*,FLOW_TIMING_STAGE=final SIGNOFF_MODE=$*)
+
+# Views for the top, from the final layout
+$(PART)/abstract.stamp: $(PART)/final.odb FORCE
+	@$(call stamp,$(PART)/final.odb $(PART_SETUP) flow/cdec_part/abstract.tcl)
+
+$(PART)/cdec_part.lef: $(PART)/abstract.stamp
+	@$(call run_layout,cdec_part,abstract,abstract)
+
+$(PART)/view_%.stamp: $(PART)/final.odb FORCE
+	@$(call stamp,$(PART)/final.odb $(PART)/final_$*.spef $(PART_SDC) $(PART_SETUP) flow/cdec_part/timing_view.tcl)
+
+$(PART)/cdec_part_%.lib: $(PART)/view_%.stamp
+	@$(call run_layout,cdec_part,timing_view,timing_view_$*,FLOW_CORNER=$* SDC_NO_DRIVER=1)
+
+.SECONDARY: $(PART)/view_slow.stamp $(PART)/view_fast.stamp
+
+# Layout merged with the cells' own
+$(PART)/gds.stamp: $(PART)/final.def FORCE
+	@$(call stamp,$(PART)/final.def flow/lib/gds_merge.py flow/lib/asap7.mk)
+
+$(PART)/final.gds: $(PART)/gds.stamp
+	@echo "== CDEC_PART layout merge"
+	@$(call gds_merge,$(PART)/final.def,$@,$(call macro_lefs,$(PART_MACROS)),$(PART_GDS_EMPTY),$(PART)/logs/gds.log)
+	@test -s $@
+
+$(PART)/final.png: $(PART)/final.def flow/cdec_part/image.tcl
+	@echo "== CDEC_PART picture of the routed layout"
+	@FLOW_BUILD=$(PART) FLOW_IMAGE_STAGE=final $(IMAGE) flow/cdec_part/image.tcl > $(PART)/logs/image_final.log 2>&1
+	@test -s $@

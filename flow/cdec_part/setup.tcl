@@ -65,3 +65,27 @@ set scan_enable_fanout 16
 set place_density 0.70
 set setup_margin 10
 set placed_wns_floor -55
+
+# Clock tree
+# Clock wires are estimated as M5, where the tree is routed, in place of the
+# platform's average of 51 ohm/um.
+set clock_wire_layer M5
+set clock_max_skew 30
+set macro_clock_pins {wclk rclk}
+set macro_clock_offset 60
+set port_buffer_cell BUFx2_ASAP7_75t_R
+set bare_ports {clk test_mode}
+# Hold is repaired to 6 ps because flat timing at the top reads hold inside
+# a partition 4 to 6 ps worse than the partition alone.
+set hold_margin 6
+
+# Route and fill
+# A third of M6 is held back from global routing. Beside each band the lanes
+# are 10 tracks wide, and nets that swapped tracks there left via spacing
+# faults that detailed routing could not clear.
+set route_layer_adjustments {M6 0.3}
+set route_setup_margin 10
+set route_wns_floor -20
+set route_iterations 64
+set slew_margin 10
+set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

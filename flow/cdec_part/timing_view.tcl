@@ -1,9 +1,13 @@
 # cdec_part timing view of one corner
 
 source [file join [file dirname [info script]] setup.tcl]
+set build [flow::env FLOW_BUILD]
 set corner [flow::env FLOW_CORNER]
-flow::open_stage view_$corner [flow::env FLOW_BUILD]/placed.odb $corner
+set ::clock_tree_built 1
+flow::open_stage view_$corner $build/final.odb $corner
+set_propagated_clock [all_clocks]
+read_spef $build/final_$corner.spef
 
 flow::step "write the $corner timing view"
-estimate_parasitics -placement
-write_timing_model -library_name cdec_part_$corner [flow::env FLOW_BUILD]/cdec_part_$corner.lib
+write_timing_model -library_name cdec_part_$corner $build/cdec_part_$corner.lib
+puts "view: wrote $build/cdec_part_$corner.lib"

@@ -1,7 +1,7 @@
 # Shared make rules of the layout flow
 
 # Show a stage's headlines while its whole output goes to the log
-progress = awk '/^(==|figure|check|scan|stamp|core|cells|FLOW-FAIL|ERROR|Error)/ { print; fflush() }'
+progress = awk '/^(==|figure|check|scan|stamp|core|cells|clock|route|eco|view|saved|FLOW-FAIL|ERROR|Error)/ { print; fflush() }'
 
 # Run a layout script of a level: $(call run_layout,LEVEL,SCRIPT,LOG[,VARIABLES])
 run_layout = mkdir -p $(BUILD)/$(1)/logs && \
@@ -10,6 +10,11 @@ run_layout = mkdir -p $(BUILD)/$(1)/logs && \
 
 # Pictures come from OpenROAD itself, which reads the DEF
 IMAGE := QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit
+
+# Merge a routed DEF with the cell layouts: $(call gds_merge,DEF,GDS,LEFS,EMPTY_PATTERN,LOG)
+gds_merge = klayout -zz -r flow/lib/gds_merge.py -rd def_file=$(1) -rd out_file=$(2) \
+  -rd tech_file=$(KLAYOUT_TECH) -rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(3)" \
+  -rd gds_files="$(CELL_GDS)" -rd allow_empty='$(4)' 2>&1 | tee $(5) | grep --line-buffered '^gds:'
 
 # Rewrite a stamp when the contents of its inputs change: $(call stamp,INPUTS)
 stamp = STAMP_WORDS="$(TOOL_VERSIONS) $(STAMP_WORDS)" flow/lib/stamp.sh $@ $(1)

@@ -2,6 +2,12 @@
 
 namespace eval flow {
   variable stage ""
+  variable corners {}
+}
+
+# Read the router's hooks, which the make include names
+if {[info exists ::env(PNR_HOOKS)]} {
+  source $::env(PNR_HOOKS)
 }
 
 # Return an environment setting, or the default when one is given
@@ -26,6 +32,7 @@ proc flow::step {message} {
 
 # Read the kit's views, one corner or the slow and fast pair
 proc flow::read_kit {corners} {
+  set flow::corners $corners
   read_lef [flow::env TECH_LEF]
   foreach lef [concat [flow::env CELL_LEFS] [flow::env MACRO_LEFS]] {
     read_lef $lef
@@ -130,6 +137,151 @@ proc flow::check_macros {allowed_orients} {
   puts "check: [expr {[llength $boxes] / 5}] macros legal"
 }
 
+# Height of a master's pins on a layer within the master, in database units
+# With flipped set, the height is taken from the top edge, as in MX or R180.
+proc flow::pin_height {master layer flipped} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne $layer} {
+          continue
+        }
+        set center [expr {([$box yMin] + [$box yMax]) / 2}]
+        return [expr {$flipped ? [$master getHeight] - $center : $center}]
+      }
+    }
+  }
+  flow::fail "[$master getName] has no signal pin on [$layer getName]"
+}
+
+# Replace the tracks of a horizontal layer with one pattern at the given offset
+proc flow::shift_tracks {layer offset} {
+  set block [ord::get_db_block]
+  set grid [$block findTrackGrid $layer]
+  lassign [$grid getGridPatternX 0] x_origin x_count x_step
+  set pitch [$layer getPitch]
+  odb::dbTrackGrid_destroy $grid
+  set grid [odb::dbTrackGrid_create $block $layer]
+  set die [$block getDieArea]
+  $grid addGridPatternX $x_origin $x_count $x_step
+  $grid addGridPatternY $offset [expr {([$die yMax] - $offset) / $pitch + 1}] $pitch
+}
+
+# Stop on a macro pin of the layer that lies off its tracks
+proc flow::check_macro_pins {layer} {
+  set block [ord::get_db_block]
+  lassign [[$block findTrackGrid $layer] getGridPatternY 0] origin count step
+  set off 0
+  set pins 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$iterm getNet] eq "NULL" || [$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set layers [lmap mpin [$mterm getMPins] {lmap box [$mpin getGeometry] {$box getTechLayer}}]
+      if {[lsearch [concat {*}$layers] $layer] < 0} {
+        continue
+      }
+      set box [$iterm getBBox]
+      incr pins
+      if {(([$box yMin] + [$box yMax]) / 2 - $origin) % $step} {
+        incr off
+      }
+    }
+  }
+  if {$off} {
+    flow::fail "$off of $pins macro pins on [$layer getName] lie off its tracks"
+  }
+  puts "check: $pins macro pins on [$layer getName] tracks"
+}
+
+# Cover the signal pins of every macro with an obstruction on the layer above
+# A macro edge whose pins sit on the tracks of the layer above gets a column
+# of stacked vias dropped onto its pins, which leaves spacing faults between
+# neighbouring pins that the router can't clear. Covered, the pins are reached
+# along their own layer.
+proc flow::cover_macro_pins {pin_layer cover_layer} {
+  set block [ord::get_db_block]
+  set covered 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set boxes {}
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set layers [concat {*}[lmap mpin [$mterm getMPins] {lmap box [$mpin getGeometry] {$box getTechLayer}}]]
+      if {[lsearch $layers $pin_layer] >= 0} {
+        set box [$iterm getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if {![llength $boxes]} {
+      continue
+    }
+    set x0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+    set y0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+    set x1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
+    set y1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+    odb::dbObstruction_create $block $cover_layer $x0 $y0 $x1 $y1
+    incr covered
+  }
+  puts "check: pins of $covered macros covered on [$cover_layer getName]"
+}
+
+# Stop on a signal wire or via inside a routing obstruction of the layer
+# The router keeps out of obstructions, and this confirms it on the result.
+proc flow::check_obstructions_free {layer} {
+  set block [ord::get_db_block]
+  set areas {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $layer} {
+      lappend areas [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  set inside {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL" || ($layer ne [$via getTopLayer] && $layer ne [$via getBottomLayer])} {
+          continue
+        }
+      } elseif {[$shape getTechLayer] ne $layer} {
+        continue
+      }
+      foreach area $areas {
+        lassign $area x0 y0 x1 y1
+        if {[$shape xMin] < $x1 && $x0 < [$shape xMax] && [$shape yMin] < $y1 && $y0 < [$shape yMax]} {
+          dict set inside [$net getName] 1
+        }
+      }
+    }
+  }
+  if {[dict size $inside]} {
+    flow::fail "[dict size $inside] nets run through obstructions on [$layer getName]: [lrange [dict keys $inside] 0 4]"
+  }
+  puts "check: [llength $areas] obstructions on [$layer getName] free of signal wires"
+}
+
 # Stop on an instance whose supply pins are not on VDD and VSS
 proc flow::check_supplies {} {
   set block [ord::get_db_block]
@@ -154,6 +306,100 @@ proc flow::check_supplies {} {
     flow::fail "$open supply pins unconnected"
   }
   puts "check: every supply pin is connected"
+}
+
+# Stop on a macro clock pin far from the mean latency of the registers
+# The tree builder can give macros a shorter branch of their own, which then
+# costs hold buffers on every input of the macro.
+proc flow::check_macro_clocks {pin_names limit} {
+  set corner [lindex $flow::corners 0]
+  set mean [mean_clock_arrival [get_name [lindex [all_clocks] 0]] $corner]
+  set worst 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach pin_name $pin_names {
+      set pin [get_pins -quiet [$inst getName]/$pin_name]
+      if {$pin eq ""} {
+        continue
+      }
+      set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
+      if {abs($offset) > abs($worst)} {
+        set worst $offset
+      }
+    }
+  }
+  puts [format "clock: macro clock pins lie up to %.1f ps from the register mean at %s" $worst $corner]
+  if {abs($worst) > $limit} {
+    flow::fail "a macro clock pin lies [format %.1f $worst] ps from the register mean"
+  }
+}
+
+# Put a buffer behind every input port whose net reaches anything but buffers
+# Repairs buffer most inputs on their own. The rest, where a pin feeds a
+# register and logic at once, get one here, so that no port drives logic
+# directly. Ports named in skip (the clock and static test pins) stay bare.
+proc flow::buffer_bare_ports {buffer_cell skip} {
+  set block [ord::get_db_block]
+  set buffered {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $name in $skip} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![string match BUF* [$master getName]] && ![string match HB* [$master getName]]} {
+        set bare 1
+      }
+    }
+    if {$bare} {
+      set index [llength $buffered]
+      insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] \
+        -buffer_name port_buffer_$index -net_name port_net_$index
+      lappend buffered $name
+    }
+  }
+  puts "check: [llength $buffered] bare ports buffered: $buffered"
+}
+
+# Route globally, and stop on any overflow
+# The router refuses to end with overflow unless allowed to, so an error here
+# means congestion, which its report file then shows.
+proc flow::global_route {congestion_report} {
+  file delete $congestion_report
+  if {[catch {::global_route -congestion_report_file $congestion_report -verbose} message]} {
+    flow::fail "global route overflow: $message (see $congestion_report)"
+  }
+  puts "route: global route overflow 0"
+}
+
+proc flow::report_slack {label} {
+  puts [format "%s: %s setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f ps" \
+    $flow::stage $label [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
+}
+
+# Whether timing or a design rule fails on the present parasitics
+proc flow::needs_repair {} {
+  set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]
+  puts "route: $limits slew, capacitance and fanout violations"
+  expr {$limits > 0 || [worst_slack -max] < 0 || [worst_slack -min] < 0}
+}
+
+# Extract a routed layout, write one SPEF a corner and time each corner by it
+# The kit's extraction rules hold one model, so every corner gets the same
+# parasitics. Each is still written and read under its corner's name, so that
+# the top reads every level alike and a single-corner read never serves both.
+proc flow::extract {stem} {
+  extract_parasitics -ext_model_file [flow::env PLATFORM_DIR]/rcx_patterns.rules
+  foreach corner $flow::corners {
+    write_spef ${stem}_$corner.spef
+    read_spef -corner $corner ${stem}_$corner.spef
+  }
 }
 
 proc flow::capture {args} {
@@ -185,7 +431,7 @@ proc flow::report_figures {name} {
       set macro_area [expr {$macro_area + $area}]
       continue
     }
-    if {[$master getType] in {CORE_WELLTAP ENDCAP}} {
+    if {[$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} {
       continue
     }
     incr cells
@@ -214,6 +460,10 @@ proc flow::report_figures {name} {
     dict set figures setup_wns_ps [format %.1f [worst_slack -max]]
     dict set figures setup_tns_ps [format %.1f [total_negative_slack -max]]
     dict set figures hold_wns_ps [format %.1f [worst_slack -min]]
+    dict set figures hold_tns_ps [format %.1f [total_negative_slack -min]]
+  }
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set figures [dict merge $figures [flow::clock_figures $name]]
   }
   set path [file join [flow::env FLOW_BUILD] reports $name.figures]
   file mkdir [file dirname $path]
@@ -223,6 +473,36 @@ proc flow::report_figures {name} {
     puts [format "figure %-16s %s" $key $value]
   }
   close $handle
+}
+
+# Latency and skew at the register clock pins, by clock and corner
+# The skew is the spread of latencies with the early and late derates applied,
+# so it runs above the tree's own skew by about a tenth of the latency.
+proc flow::clock_figures {name} {
+  set path [file join [flow::env FLOW_BUILD] reports ${name}_clock.rpt]
+  set handle [open $path w]
+  set figures {}
+  foreach clock [lmap clock [all_clocks] {get_name $clock}] {
+    foreach corner $flow::corners {
+      set text [flow::capture report_clock_latency -clock $clock -corner $corner -digits 1]
+      puts $handle "clock $clock corner $corner\n$text"
+      puts $handle [flow::capture report_clock_skew -clock $clock -corner $corner -digits 1]
+      set early {}
+      set late {}
+      foreach {match low high} [regexp -all -inline {\n\s*(-?[\d.]+)\s+(-?[\d.]+) latency} $text] {
+        lappend early $low
+        lappend late $high
+      }
+      if {![llength $early]} {
+        flow::fail "no latency for clock $clock at corner $corner"
+      }
+      set skew [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$early]}]
+      dict set figures clock_latency_${clock}_${corner}_ps [format %.1f [mean_clock_arrival $clock $corner]]
+      dict set figures clock_skew_${clock}_${corner}_ps [format %.1f $skew]
+    }
+  }
+  close $handle
+  return $figures
 }
 
 proc flow::is_flop {master} {
@@ -250,7 +530,7 @@ proc flow::is_gated {inst} {
     if {[string match ICG* $master]} {
       return 1
     }
-    if {![string match BUF* $master] && ![string match INV* $master]} {
+    if {![string match BUF* $master] && ![string match INV* $master] && ![string match HB* $master]} {
       return 0
     }
     set net [[lindex [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]

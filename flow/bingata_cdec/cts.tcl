@@ -1,0 +1,218 @@
+# bingata_cdec clock tree
+
+source [file join [file dirname [info script]] setup.tcl]
+flow::open_stage cts [flow::env FLOW_BUILD]/placed.odb
+set build [flow::env FLOW_BUILD]
+set reports $build/reports
+set block [ord::get_db_block]
+
+# Read the partition's clock insertion delay from its timing view at each corner
+proc partition_insertion {libraries} {
+    foreach library $libraries {
+        if {![string match *$::partition_master* [file tail $library]]} {
+            continue
+        }
+        set handle [open $library]
+        set text [read $handle]
+        close $handle
+        set start [string first max_clock_tree_path $text]
+        if {$start < 0 || ![regexp {values\s*\(\s*"\s*([-0-9.eE]+)} [string range $text $start end] -> delay]} {
+            flow::fail "$library gives no clock tree path at its clock pin"
+        }
+        return $delay
+    }
+    flow::fail "no timing view of $::partition_master among the libraries"
+}
+
+proc center {object} {
+    set box [$object getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc is_clock_cell {master} {
+    foreach pattern $::clock_cell_patterns {
+        if {[string match $pattern [$master getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Return the latency of a clock pin at one corner, midway between early and late
+proc pin_latency {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    set head "(clk ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        flow::fail "no clock arrival at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2}
+}
+
+flow::step "read the partition insertion delay"
+set insertion [dict create \
+    slow [partition_insertion [flow::env LIBS_SLOW]] \
+    fast [partition_insertion [flow::env LIBS_FAST]]]
+dict for {corner delay} $insertion {
+    puts [format "clock: partition flops stand %.1f ps behind the clk pin at %s" $delay $corner]
+}
+
+flow::step "take the SRAM clock pins off the tree"
+# The tree builder would give the SRAMs a short branch of their own, about 150 ps ahead
+# of the registers that read them, and hold buffers on every SRAM input would follow.
+# Their pins go back on a leaf of the register tree once it is built.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ne $data_sram_master && $master ne $tag_sram_master} {
+        continue
+    }
+    set pin [$inst findITerm $sram_clock_pin]
+    lappend sram_clocks $pin [$pin getNet]
+    $pin disconnect
+}
+puts "clock: [expr {[llength $sram_clocks] / 2}] SRAM clock pins set aside"
+
+flow::step "build the clock tree"
+set_wire_rc -clock -layer $clock_wire_layer
+pnr::clock_tree $clock_max_skew
+report_cts -out_file $reports/cts.rpt
+
+flow::step "hang the SRAMs on the register tree"
+# Walk down from the SRAM's old net through the tree's buffers, but not through further
+# clock gates, to the leaf buffers. A sibling of one leaf buffer then drives the SRAM
+# alone, because an SRAM clock pin takes 25 fF, which on a shared leaf made the SRAM and
+# the leaf's registers about 90 ps late. The sibling is tried on the nearest leaves, at
+# the SRAM and beside the leaf, and kept where the SRAM comes nearest the register mean.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+set target [mean_clock_arrival clk slow]
+set dbu [$block getDbUnitsPerMicron]
+set sibling_master [[ord::get_db] findMaster $sram_clock_buffer]
+foreach {pin root} $sram_clocks {
+    lassign [center $pin] pin_x pin_y
+    set nets [list $root]
+    set leaves {}
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        set sink 0
+        set driver ""
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[is_clock_cell $master]} {
+                set output [lindex [lmap term [[$iterm getInst] getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+                if {[$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            } elseif {[$master isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+                set sink 1
+            }
+        }
+        # A sibling of an inverting leaf would clock the SRAM on the other edge
+        if {!$sink || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            continue
+        }
+        lassign [center $driver] driver_x driver_y
+        lappend leaves [list $driver [expr {(abs($driver_x - $pin_x) + abs($driver_y - $pin_y)) / double($dbu)}]]
+    }
+    if {![llength $leaves]} {
+        flow::fail "no buffered register leaf under the clock net of [[$pin getInst] getName]"
+    }
+
+    # Build the sibling and its net to the SRAM
+    set sram_name [[$pin getInst] getName]
+    set sibling [odb::dbInst_create $block $sibling_master "${sram_name}_clock_buffer"]
+    set sram_net [odb::dbNet_create $block "${sram_name}_clock"]
+    $sram_net setSigType CLOCK
+    [$sibling findITerm Y] connect $sram_net
+    $pin connect $sram_net
+    $sibling setPlacementStatus PLACED
+    set sram_pin [get_pins $sram_name/$sram_clock_pin]
+
+    # Try the nearest leaves
+    set best {}
+    foreach leaf [lrange [lsort -real -index 1 $leaves] 0 [expr {$sram_leaf_tries - 1}]] {
+        lassign $leaf driver distance
+        set input [[$driver findITerm A] getNet]
+        foreach place [list [list [expr {round($pin_x + $sram_buffer_offset * $dbu)}] $pin_y] [$driver getLocation]] {
+            set sibling_input [$sibling findITerm A]
+            if {[$sibling_input getNet] ne "NULL"} {
+                $sibling_input disconnect
+            }
+            $sibling_input connect $input
+            $sibling setLocation {*}$place
+            estimate_parasitics -placement
+            set offset [expr {[pin_latency $sram_pin slow] - $target}]
+            if {![llength $best] || abs($offset) < abs([lindex $best 0])} {
+                set best [list $offset $driver $input $place $distance]
+            }
+        }
+    }
+    lassign $best offset driver input place distance
+    [$sibling findITerm A] disconnect
+    [$sibling findITerm A] connect $input
+    $sibling setLocation {*}$place
+    puts [format "clock: %s/%s on a sibling of %s (%.1f um away), %.1f ps from the register mean" \
+        $sram_name $sram_clock_pin [$driver getName] $distance $offset]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# Read the constraints again so that the port budgets count from the tree
+flow::read_constraints [flow::env FLOW_SDC]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+flow::step "check the macro clocks"
+# SRAM pins should sit at the register mean, partition pins ahead of it by their own
+# insertion delay, so that the partitions' flops land on the mean too.
+set clock_report [open $reports/cts_macros.rpt w]
+puts $clock_report [format "%-28s %-6s %9s %9s %9s" pin corner arrival internal offset]
+set worst 0.0
+foreach corner {slow fast} {
+    set mean [mean_clock_arrival clk $corner]
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {$master eq $partition_master} {
+            set internal [dict get $insertion $corner]
+            set pin_name clk
+        } elseif {$master eq $data_sram_master || $master eq $tag_sram_master} {
+            set internal 0.0
+            set pin_name $sram_clock_pin
+        } else {
+            continue
+        }
+        set pin [get_pins [$inst getName]/$pin_name]
+        set arrival [pin_latency $pin $corner]
+        set offset [expr {$arrival + $internal - $mean}]
+        puts $clock_report [format "%-28s %-6s %9.1f %9.1f %9.1f" [get_full_name $pin] $corner $arrival $internal $offset]
+        if {abs($offset) > abs($worst)} {
+            set worst $offset
+        }
+    }
+}
+close $clock_report
+puts [format "clock: macro clocks stand up to %.1f ps from the register mean" $worst]
+if {abs($worst) > $macro_clock_offset} {
+    flow::fail "a macro clock stands [format %.1f $worst] ps from the register mean"
+}
+
+flow::step "repair timing"
+# Setup is repaired at the slow corner and hold at the fast one
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+flow::step "detailed placement"
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+flow::check_constrained
+flow::check_macros $macro_orients
+flow::check_supplies
+flow::report_figures cts
+flow::save cts

@@ -1,0 +1,26 @@
+# bingata_cdec final views
+
+source [file join [file dirname [info script]] setup.tcl]
+set ::clock_tree_built 1
+flow::open_stage final [flow::env FLOW_ROUTED]
+set_propagated_clock [all_clocks]
+set build [flow::env FLOW_BUILD]
+
+flow::step "extract parasitics"
+# The kit has one set of extraction rules, so both corners get the same parasitics and
+# differ by their libraries alone. Each corner still gets its own file for sign-off.
+flow::extract $build/$design
+puts "view: wrote $build/${design}_slow.spef and $build/${design}_fast.spef"
+
+flow::step "write the final views"
+write_db $build/final.odb
+write_def $build/final.def
+# The netlist for simulation leaves out the cells that have no function
+write_verilog -remove_cells [get_lib_cells {*/FILLER* */TAPCELL*}] $build/final.v
+write_verilog -include_pwr_gnd $build/final_supplies.v
+puts "view: wrote final.odb, final.def, final.v and final_supplies.v"
+
+flow::check_constrained
+flow::check_macros $macro_orients
+flow::check_supplies
+flow::report_figures final

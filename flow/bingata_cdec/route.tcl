@@ -1,0 +1,66 @@
+# bingata_cdec routing
+
+source [file join [file dirname [info script]] setup.tcl]
+set ::clock_tree_built 1
+flow::open_stage route [flow::env FLOW_BUILD]/cts.odb
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer $clock_wire_layer
+set build [flow::env FLOW_BUILD]
+set reports $build/reports
+
+flow::step "global route"
+# The return and fill buses cross the partitions on M7 and on the M6 bands that the
+# partitions leave open, which their abstracts show as the only free M6 over them.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+flow::global_route $reports/congestion.rpt
+estimate_parasitics -global_routing
+flow::report_slack "after global route"
+
+flow::step "repair after global route"
+if {[flow::needs_repair]} {
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $route_setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    check_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    flow::report_slack "after repair"
+} else {
+    puts "route: nothing to repair"
+}
+if {[worst_slack -max] < $route_wns_floor} {
+    flow::fail "setup after global route is worse than $route_wns_floor ps"
+}
+
+flow::step "detailed route"
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+
+flow::step "repair on extracted wires"
+pnr::repair_routed [flow::env PLATFORM_DIR]/rcx_patterns.rules $route_setup_margin $hold_margin $slew_margin
+flow::report_slack "after repair on extracted wires"
+
+# Fill the rows after routing, since fillers carry only the rails
+filler_placement $filler_masters
+check_placement
+flow::check_supplies
+
+set violations [pnr::route_violations $reports/route_drc_final.rpt]
+set opens [pnr::wiring_faults]
+puts "route: $violations router violations, $opens wiring faults"
+
+# Keep a failed route under its own name for inspection
+if {$violations || $opens} {
+    flow::save routed_failed 1
+    flow::fail "routing left $violations violations and $opens wiring faults"
+}
+
+# Save before extraction, which drops the router's patches
+flow::save routed 1
+file delete $build/routed_failed.odb $build/routed_failed.def
+
+flow::step "time the routed top"
+flow::extract $build/routed
+flow::check_constrained
+flow::report_figures route

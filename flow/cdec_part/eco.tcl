@@ -1,0 +1,129 @@
+# cdec_part ECO on the routed partition
+
+source [file join [file dirname [info script]] setup.tcl]
+set build [flow::env FLOW_BUILD]
+set ::clock_tree_built 1
+flow::open_stage eco $build/routed.odb
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/routed_$corner.spef
+}
+flow::report_slack "before the ECO"
+
+# Read the fix list: one fix a line, # starts a comment
+#   hold                  repair hold at both corners
+#   setup                 repair setup at both corners
+#   buffer CELL PIN...    put a CELL in front of the named load pins
+set list_path [flow::env FLOW_ECO_LIST]
+set handle [open $list_path]
+set fixes {}
+foreach line [split [read $handle] \n] {
+  set line [string trim [regsub {#.*} $line {}]]
+  if {$line ne ""} {
+    lappend fixes $line
+  }
+}
+close $handle
+puts "eco: [llength $fixes] fixes in $list_path"
+
+# Note each cell's place and master, so that only new and changed cells move
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+flow::step "apply the fixes"
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer share} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $share
+}
+remove_fillers
+global_route -start_incremental
+set count 0
+foreach fix $fixes {
+  set words [split $fix]
+  switch -- [lindex $words 0] {
+    hold {
+      repair_timing -hold -hold_margin $hold_margin
+    }
+    setup {
+      repair_timing -setup -setup_margin $route_setup_margin
+    }
+    buffer {
+      set pins [lrange $words 2 end]
+      insert_buffer -buffer_cell [lindex $words 1] -load_pins [get_pins $pins] \
+        -buffer_name eco_buffer_$count -net_name eco_net_$count
+    }
+    default {
+      flow::fail "unknown fix: $fix"
+    }
+  }
+  incr count
+  puts "eco: applied $fix"
+}
+
+flow::step "place the changed cells"
+# Lock the cells that the fixes left alone, since only new and resized cells may move
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } elseif {![[$inst getMaster] isBlock]} {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement
+puts "eco: [llength $changed] cells new or changed"
+
+# Take the wires off every net of a changed cell, so that they are routed anew
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $nets] nets to route again"
+global_route -end_incremental
+
+flow::step "route the changes"
+detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+filler_placement $filler_masters
+global_connect
+check_placement
+flow::check_supplies
+
+set violations [pnr::route_violations $build/reports/eco_drc_final.rpt]
+set opens [pnr::wiring_faults]
+puts "eco: $violations router violations, $opens wiring faults"
+flow::check_obstructions_free [[ord::get_db_tech] findLayer $band_layer]
+flow::check_obstructions_free [[ord::get_db_tech] findLayer $pin_layer_vertical]
+if {$violations || $opens} {
+  flow::save eco_failed 1
+  flow::fail "the ECO left $violations violations and $opens wiring faults"
+}
+flow::save eco 1
+file delete $build/eco_failed.odb $build/eco_failed.def
+
+flow::step "time the changed partition"
+flow::extract $build/eco
+flow::report_slack "after the ECO"
+flow::report_figures eco

@@ -1,0 +1,21 @@
+# cdec_part final layout
+
+source [file join [file dirname [info script]] setup.tcl]
+set build [flow::env FLOW_BUILD]
+set source [flow::env FLOW_SOURCE]
+set ::clock_tree_built 1
+flow::open_stage finish $build/$source.odb
+set_propagated_clock [all_clocks]
+
+flow::step "write the final layout from $source"
+flow::check_macros $macro_orients
+flow::check_supplies
+flow::save final 1
+write_verilog $build/final.v
+write_sdc $build/final.sdc
+
+flow::step "extract parasitics"
+flow::extract $build/final
+
+flow::check_constrained
+flow::report_figures final
