@@ -37,9 +37,9 @@ load_ff = 10
 # Hardened partition
 [[macro]]
 name = "cdec_part"
-lef = "build/cdec_part/views/cdec_part.lef"
+lef = "build/cdec_part/cdec_part.lef"
 gds = "build/cdec_part/final.gds"
-lib = { slow = "build/cdec_part/views/cdec_part_slow.lib", fast = "build/cdec_part/views/cdec_part_fast.lib" }
+lib = { slow = "build/cdec_part/cdec_part_slow.lib", typical = "build/cdec_part/cdec_part_typical.lib", fast = "build/cdec_part/cdec_part_fast.lib" }
 
 # Metadata SRAMs
 [[macro]]

@@ -11,6 +11,7 @@ PART_SETUP := flow/lib/flow.tcl flow/cdec_part/setup.tcl flow/lib/asap7.mk tools
 $(PART)/%: export MACRO_LEFS := $(call macro_lefs,$(PART_MACROS))
 $(PART)/%: export LIBS_SLOW := $(call asap7_cells,SS) $(call macro_libs,$(PART_MACROS))
 $(PART)/%: export LIBS_FAST := $(call asap7_cells,FF) $(call macro_libs,$(PART_MACROS))
+$(PART)/%: export LIBS_TYPICAL := $(call asap7_cells,TT) $(call macro_libs,$(PART_MACROS))
 $(PART)/%: export FLOW_TOP := cdec_part
 
 PART_MODES := func shift mbist
@@ -33,7 +34,7 @@ cdec_part-floorplan: $(PART)/floorplan.odb
 cdec_part-scan: $(PART)/scan.odb
 cdec_part-place: $(PART)/placed.odb
 cdec_part-timing: $(PART)/reports/timing.rpt
-cdec_part-abstract: $(PART)/cdec_part.lef $(PART)/cdec_part_slow.lib $(PART)/cdec_part_fast.lib
+cdec_part-abstract: $(PART)/cdec_part.lef $(PART)/cdec_part_slow.lib $(PART)/cdec_part_typical.lib $(PART)/cdec_part_fast.lib
 cdec_part-image: $(PART)/placed.png
 cdec_part-equiv: $(PART)/equiv/pass
 cdec_part-cts: $(PART)/cts.odb
@@ -161,13 +162,19 @@ $(PART)/abstract.stamp: $(PART)/final.odb FORCE
 $(PART)/cdec_part.lef: $(PART)/abstract.stamp
 	@$(call run_layout,cdec_part,abstract,abstract)
 
-$(PART)/view_%.stamp: $(PART)/final.odb FORCE
+$(PART)/view_%.stamp: $(PART)/final.odb $(PART)/final_%.spef FORCE
 	@$(call stamp,$(PART)/final.odb $(PART)/final_$*.spef $(PART_SDC) $(PART_SETUP) flow/cdec_part/timing_view.tcl)
 
 $(PART)/cdec_part_%.lib: $(PART)/view_%.stamp
 	@$(call run_layout,cdec_part,timing_view,timing_view_$*,FLOW_CORNER=$* SDC_NO_DRIVER=1)
 
-.SECONDARY: $(PART)/view_slow.stamp $(PART)/view_fast.stamp
+.SECONDARY: $(PART)/view_slow.stamp $(PART)/view_typical.stamp $(PART)/view_fast.stamp
+
+# Copy the extraction for the typical view
+# The kit has one set of extraction rules, so every corner reads the same
+# parasitics.
+$(PART)/final_typical.spef: $(PART)/final_slow.spef
+	cp $< $@
 
 # Layout merged with the cells' own
 $(PART)/gds.stamp: $(PART)/final.def FORCE
