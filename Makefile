@@ -18,3 +18,4 @@ include flow/cdec_part/part.mk
 -include flow/bingata_cdec/top.mk
 -include scripts/checks.mk
 -include scripts/ci.mk
+-include scripts/signoff.mk
