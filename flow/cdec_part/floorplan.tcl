@@ -57,7 +57,7 @@ flow::step "size the core"
 # Round the core to whole rows and sites, width over height at the aspect
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
-set core_area [expr {($std_area + $macro_area) / $utilization}]
+set core_area [expr {($std_area * $std_growth + $macro_area) / $utilization}]
 set core_width [expr {sqrt($core_area * $aspect)}]
 set core_height [expr {$core_area / $core_width}]
 set rows [expr {round($core_height / $row_height)}]

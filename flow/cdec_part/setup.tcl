@@ -6,6 +6,9 @@ set design cdec_part
 
 # Floorplan
 set utilization 0.54
+# The clock tree, hold repair and port buffers add about 6% to the cell area
+# after placement, so the core is sized for the final layout to land at 54%.
+set std_growth 1.06
 set utilization_tolerance 0.03
 set aspect 1.5
 set aspect_tolerance 0.02
