@@ -15,6 +15,8 @@ ci-model:
 
 # Specification's limits, design description and bench at both levels
 ci-function:
+	@echo "== four-state reset of the RTL, and its bad input"
+	$(MAKE) four_state_reset four_state_reset-test
 	@echo "== partition: lock, design, bench"
 	signoff run signoff/cdec_part.toml --only lock,design,bench
 	@echo "== top: lock, design, bench"
