@@ -7,7 +7,11 @@ module cdec_reset_sync (
 );
 
   logic stage1;
+  // The output is the synchronous reset of its domain and also clears the
+  // flops that offer or accept a port transfer asynchronously
+  /* verilator lint_off SYNCASYNCNET */
   logic stage2;
+  /* verilator lint_on SYNCASYNCNET */
 
   // Assert at once, release after two edges
   always_ff @(posedge clk or negedge rst_n) begin

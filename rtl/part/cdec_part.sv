@@ -436,10 +436,11 @@ module cdec_part #(
   );
 
   // Reconstructed-tile buffer
-  logic         read_valid;
+  logic         send;
+  logic [127:0] send_data;
+  logic [15:0]  send_tag;
+  logic [5:0]   send_index;
   logic [127:0] read_data;
-  logic [15:0]  read_tag;
-  logic [5:0]   read_index;
   logic         tile_buf_busy;
 
   part_tile_buf u_tile_buf (
@@ -454,10 +455,11 @@ module cdec_part #(
     .write_index(write_index),
     .write_data(write_data),
     .return_credit(return_credit),
-    .read_valid(read_valid),
+    .send(send),
+    .send_data(send_data),
+    .send_tag(send_tag),
+    .send_index(send_index),
     .read_data(read_data),
-    .read_tag(read_tag),
-    .read_index(read_index),
     .bist_mode(bist_mode),
     .bist_write(tile_write),
     .bist_read(tile_read),
@@ -475,16 +477,16 @@ module cdec_part #(
     if (!rst_n_sync) begin
       ret_valid_q <= 1'b0;
     end else begin
-      ret_valid_q <= read_valid;
+      ret_valid_q <= send;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (read_valid) begin
-      ret_data <= read_data;
-      ret_tag <= read_tag;
-      ret_quad <= read_index[5:2];
-      ret_pixel <= read_index[1:0];
+    if (send) begin
+      ret_data <= send_data;
+      ret_tag <= send_tag;
+      ret_quad <= send_index[5:2];
+      ret_pixel <= send_index[1:0];
     end
   end
 

@@ -20,10 +20,11 @@ module part_tile_buf
 
   // Drain
   input  logic          return_credit,
-  output logic          read_valid,
+  output logic          send,
+  output logic [127:0]  send_data,
+  output logic [15:0]   send_tag,
+  output logic [5:0]    send_index,
   output logic [127:0]  read_data,
-  output logic [15:0]   read_tag,
-  output logic [5:0]    read_index,
 
   // Memory BIST
   input  logic          bist_mode,
@@ -36,6 +37,7 @@ module part_tile_buf
 );
 
   localparam int CREDIT_BITS = $clog2(RET_CREDITS + 1);
+  localparam int QUEUE = 2;
 
   logic [1:0]             slot_busy;
   logic [6:0]             written [2];
@@ -44,9 +46,34 @@ module part_tile_buf
   logic [5:0]             drain_index;
   logic [CREDIT_BITS-1:0] credits;
   logic                   drain;
+  logic                   read_valid;
+  logic [15:0]            read_tag;
+  logic [5:0]             read_index;
+  logic [149:0]           queue [QUEUE];
+  logic                   queue_read;
+  logic                   queue_write;
+  logic [1:0]             queue_count;
+  logic                   push;
+  logic                   pop;
+  logic [1:0]             queue_after;
 
-  // Drain a written pixel against a credit
-  assign drain = slot_busy[drain_slot] && (written[drain_slot] > 7'(drain_index)) && (credits != '0);
+  // Send the oldest read pixel as soon as a credit is held or arrives
+  assign send = (queue_count != 2'd0 || read_valid) && (credits != '0 || return_credit);
+  assign pop = send && queue_count != 2'd0;
+  assign push = read_valid && !(send && queue_count == 2'd0);
+  assign queue_after = queue_count + 2'(read_valid) - 2'(send);
+
+  always_comb begin
+    if (queue_count != 2'd0) begin
+      {send_data, send_tag, send_index} = queue[queue_read];
+    end else begin
+      {send_data, send_tag, send_index} = {read_data, read_tag, read_index};
+    end
+  end
+
+  // Read ahead of the credits while the queue has room for the word in flight
+  assign drain = slot_busy[drain_slot] && (written[drain_slot] > 7'(drain_index))
+                 && queue_after < 2'(QUEUE);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -83,9 +110,9 @@ module part_tile_buf
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits <= CREDIT_BITS'(RET_CREDITS);
-    end else if (return_credit && !drain) begin
+    end else if (return_credit && !send) begin
       credits <= credits + 1'b1;
-    end else if (!return_credit && drain) begin
+    end else if (!return_credit && send) begin
       credits <= credits - 1'b1;
     end
   end
@@ -103,6 +130,29 @@ module part_tile_buf
     if (drain) begin
       read_tag <= tag[drain_slot];
       read_index <= drain_index;
+    end
+  end
+
+  // Output queue
+  always_ff @(posedge clk) begin
+    if (push) begin
+      queue[queue_write] <= {read_data, read_tag, read_index};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_read <= 1'b0;
+      queue_write <= 1'b0;
+      queue_count <= 2'd0;
+    end else begin
+      if (push) begin
+        queue_write <= !queue_write;
+      end
+      if (pop) begin
+        queue_read <= !queue_read;
+      end
+      queue_count <= queue_count + 2'(push) - 2'(pop);
     end
   end
 
@@ -125,6 +175,6 @@ module part_tile_buf
   end
 
   assign slot_free = ~slot_busy;
-  assign busy = (slot_busy != 2'b00) || read_valid;
+  assign busy = (slot_busy != 2'b00) || read_valid || queue_count != 2'd0;
 
 endmodule

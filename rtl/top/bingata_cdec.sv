@@ -44,7 +44,10 @@ module bingata_cdec (
   input  logic         tck,
   input  logic         tms,
   input  logic         tdi,
+  // Clears the TAP's flops asynchronously and its synchronizers synchronously
+  /* verilator lint_off SYNCASYNCNET */
   input  logic         trst_n,
+  /* verilator lint_on SYNCASYNCNET */
   output logic         tdo,
   input  logic         test_mode,
   input  logic         scan_en,

@@ -39,22 +39,17 @@ module cdec_jtag_tap (
     UPDATE_IR
   } tap_state_t;
 
-  logic tap_rst_n;
-
-  cdec_reset_sync u_reset (
-    .clk(tck),
-    .rst_n(trst_n),
-    .sync_rst_n(tap_rst_n)
-  );
-
   // Status from the core clock
+  // The synchronizers take trst_n as their synchronous clear. Whatever they
+  // hold while trst_n is low is ignored, because their readers are held in
+  // reset, and the first stage is already low when the second one is released.
   logic       ack_sync;
   logic [6:0] status;
   logic [6:0] status_sync;
 
   cdec_bit_sync u_ack (
     .clk(tck),
-    .rst_n(tap_rst_n),
+    .rst_n(trst_n),
     .data_in(bist_ack),
     .data_out(ack_sync)
   );
@@ -64,7 +59,7 @@ module cdec_jtag_tap (
   for (genvar b = 0; b < 7; b++) begin : g_status
     cdec_bit_sync u_status (
       .clk(tck),
-      .rst_n(tap_rst_n),
+      .rst_n(trst_n),
       .data_in(status[b]),
       .data_out(status_sync[b])
     );
@@ -96,8 +91,11 @@ module cdec_jtag_tap (
     endcase
   end
 
-  always_ff @(posedge tck) begin
-    if (!tap_rst_n) begin
+  // Reset the TAP's own flops straight from trst_n. The tester holds tms
+  // high while trst_n rises, so every flop's next value equals its reset
+  // value at the first edges and the release needs no synchronizer.
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
       state <= TEST_LOGIC_RESET;
     end else begin
       state <= state_next;
@@ -108,8 +106,10 @@ module cdec_jtag_tap (
   logic [3:0] instruction;
   logic [3:0] instruction_shift;
 
-  always_ff @(posedge tck) begin
-    if (!tap_rst_n || state == TEST_LOGIC_RESET) begin
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      instruction <= IDCODE;
+    end else if (state == TEST_LOGIC_RESET) begin
       instruction <= IDCODE;
     end else if (state == UPDATE_IR) begin
       instruction <= instruction_shift;
@@ -149,8 +149,8 @@ module cdec_jtag_tap (
   end
 
   // BIST start request
-  always_ff @(posedge tck) begin
-    if (!tap_rst_n) begin
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
       bist_request <= 1'b0;
     end else if (state == UPDATE_DR && instruction == MBIST && data_shift[0] && !ack_sync) begin
       bist_request <= 1'b1;
@@ -160,8 +160,8 @@ module cdec_jtag_tap (
   end
 
   // Test data out, on the falling edge
-  always_ff @(negedge tck) begin
-    if (!tap_rst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
       tdo <= 1'b0;
     end else if (state == SHIFT_IR) begin
       tdo <= instruction_shift[0];

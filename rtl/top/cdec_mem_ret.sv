@@ -36,7 +36,6 @@ module cdec_mem_ret
   localparam int DEPTH = MEM_CREDITS;
   localparam int POINTER_BITS = $clog2(DEPTH);
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
-  localparam int QUEUE = 3;
 
   // Input register, next to the pins
   logic         beat_valid;
@@ -170,74 +169,75 @@ module cdec_mem_ret
 
   assign busy = beat_valid || count != '0 || credits_owed != '0 || mem_ret_credit || grant_initial;
 
-  // Fill queues and fill buses, one slice per partition clock
+  // Fill buses, one slice per partition clock
+  // Two beats can wait behind the one on the bus, because a fabric that
+  // reorders within 8 positions can bring three beats for one partition in a
+  // row, while its bus takes two cycles a beat.
   for (genvar p = 0; p < 4; p++) begin : g_fill
-    logic [516:0] queue [QUEUE];
-    logic [1:0]   queue_write;
-    logic [1:0]   queue_read;
-    logic [1:0]   queue_count;
-    logic         send_high;
     logic         push;
+    logic         start;
+    logic         queue_push;
     logic         queue_pop;
-    logic [516:0] queue_head;
+    logic [516:0] waiting [2];
+    logic [1:0]   waiting_count;
+    logic         waiting_read;
+    logic         waiting_write;
+    logic [516:0] source;
+    logic         send_high;
+    logic [255:0] upper;
     logic         valid_out;
     logic [4:0]   slot_out;
     logic         half_out;
     logic [255:0] data_out;
 
-    assign fill_ready[p] = fill_on[p] && queue_count != 2'(QUEUE);
+    assign fill_ready[p] = fill_on[p] && waiting_count != 2'd2;
     assign push = to_fill[p] && fill_ready[p];
-    assign queue_pop = send_high;
 
-    always_comb begin
-      queue_head = '0;
-      for (int i = 0; i < QUEUE; i++) begin
-        if (queue_read == 2'(i)) begin
-          queue_head = queue[i];
-        end
-      end
-    end
+    // Start a beat whenever the bus is free, straight from the return buffer
+    // when no beat is waiting
+    assign start = !send_high && (waiting_count != 2'd0 || push);
+    assign source = waiting_count != 2'd0 ? waiting[waiting_read] : {head_id[4:0], head_data};
+
+    // Queue a beat that can't go onto the bus at once
+    assign queue_push = push && (send_high || waiting_count != 2'd0);
+    assign queue_pop = start && waiting_count != 2'd0;
 
     always_ff @(posedge fill_clk[p]) begin
-      if (push) begin
-        queue[queue_write] <= {head_id[4:0], head_data};
+      if (queue_push) begin
+        waiting[waiting_write] <= {head_id[4:0], head_data};
       end
     end
 
     always_ff @(posedge fill_clk[p]) begin
       if (!rst_n_sync) begin
-        queue_write <= 2'd0;
-        queue_read <= 2'd0;
-        queue_count <= 2'd0;
+        waiting_count <= 2'd0;
+        waiting_read <= 1'b0;
+        waiting_write <= 1'b0;
         send_high <= 1'b0;
         valid_out <= 1'b0;
       end else begin
-        if (push) begin
-          queue_write <= queue_write == 2'(QUEUE - 1) ? 2'd0 : queue_write + 2'd1;
+        waiting_count <= waiting_count + 2'(queue_push) - 2'(queue_pop);
+        if (queue_push) begin
+          waiting_write <= !waiting_write;
         end
         if (queue_pop) begin
-          queue_read <= queue_read == 2'(QUEUE - 1) ? 2'd0 : queue_read + 2'd1;
+          waiting_read <= !waiting_read;
         end
-        queue_count <= queue_count + 2'(push) - 2'(queue_pop);
-        send_high <= !send_high && (queue_count != 2'd0 || push);
-        valid_out <= send_high || queue_count != 2'd0 || push;
+        send_high <= start;
+        valid_out <= start || send_high;
       end
     end
 
-    // Half 0 comes straight from the return buffer when the queue is empty
+    // Keep only the upper half of the beat on the bus
     always_ff @(posedge fill_clk[p]) begin
-      if (send_high) begin
-        slot_out <= queue_head[516:512];
+      if (start) begin
+        slot_out <= source[516:512];
+        half_out <= 1'b0;
+        data_out <= source[255:0];
+        upper <= source[511:256];
+      end else if (send_high) begin
         half_out <= 1'b1;
-        data_out <= queue_head[511:256];
-      end else if (queue_count != 2'd0) begin
-        slot_out <= queue_head[516:512];
-        half_out <= 1'b0;
-        data_out <= queue_head[255:0];
-      end else begin
-        slot_out <= head_id[4:0];
-        half_out <= 1'b0;
-        data_out <= head_data[255:0];
+        data_out <= upper;
       end
     end
 
@@ -245,7 +245,7 @@ module cdec_mem_ret
     assign fill_slot[p] = slot_out;
     assign fill_half[p] = half_out;
     assign fill_data[p] = data_out;
-    assign fill_busy[p] = queue_count != 2'd0 || send_high || valid_out;
+    assign fill_busy[p] = waiting_count != 2'd0 || send_high || valid_out;
   end
 
 endmodule

@@ -47,6 +47,7 @@ module cdec_ret_merge
   logic [3:0][15:0]    quad_tag;
   logic [3:0][3:0]     quad_quad;
   logic [3:0]          quad_grant;
+  logic [3:0]          quad_arriving;
 
   // Quad assembly, one slice per partition clock
   for (genvar p = 0; p < 4; p++) begin : g_part
@@ -125,6 +126,7 @@ module cdec_ret_merge
     end
 
     assign part_done[p] = quad_grant[p] && quad_quad[p] == 4'd15;
+    assign quad_arriving[p] = pixel_valid && pixel_index == 2'd3;
 
     // Credits, four for every quad that leaves
     assign credit_fire = owed != '0 || quad_grant[p];
@@ -247,6 +249,9 @@ module cdec_ret_merge
 
   assign returned = last_offered && ready_seen;
   assign busy = skid_valid || tile_ret_valid || last_offered;
-  assign wake = source_valid != '0;
+  // Open the arbiter's gate while a quad's last pixel is still in the input
+  // register, so that the quad is granted in its first cycle. A late grant
+  // lengthens the credit loop beyond the credits.
+  assign wake = source_valid != '0 || quad_arriving != '0;
 
 endmodule
