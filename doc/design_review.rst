@@ -173,10 +173,10 @@ or check that does not exist yet.
        to one partition, whose fill bus takes two cycles a beat. Credits run
        out and the return falls below one beat per cycle.
      - high
-     - A 10-beat FIFO feeds a 3-beat fill queue per partition (22 beats). A
-       queueing estimate with random destinations gives 0.9993 beat per cycle,
-       against 0.992 with 2 beats and 0.929 with 1. The 6,144 added flops are
-       in the top's area and power estimates.
+     - A 10-beat FIFO feeds a fill slice per partition in which two beats can
+       wait behind the one on the bus. With the fabric order of DR-21 a
+       queueing estimate gives the full rate with two waiting beats, against
+       0.991 beat per cycle with one.
      - workload (planned)
    * - DR-21
      - Full load needs exactly one sector per cycle, the memory return's peak.
@@ -185,9 +185,8 @@ or check that does not exist yet.
        reads below 57.6 GB/s.
      - high
      - Full throughput is stated for a fabric that returns each beat within 8
-       positions of its request, under which no partition gets more than 3
-       beats in 8 cycles and no queue fills. Freer orders stay correct at a
-       lower rate.
+       positions of its request, which two waiting beats per fill slice
+       absorb. Freer orders stay correct at a lower rate.
      - workload (bounded reorder), random_mix (free shuffle) (planned)
    * - DR-22
      - A ``cfg_clk`` root gate that opened only for writes gives
@@ -211,8 +210,11 @@ or check that does not exist yet.
        about 24,700 flops, with the north band near 29 um and the die near
        295 x 247 um.
      - medium
-     - The outline is derived from the first synthesis of the top, and the
-       per-unit counts are recorded in the run table.
+     - The first synthesis gave 50,780 cells against the 48,000 that
+       sign-off allows. The partition now reads pixels ahead of its credits,
+       so 8 pixel credits keep the full rate, and each fill slice keeps only
+       the upper half of the beat on its bus. The outline comes from the
+       synthesis of that RTL.
      - first synthesis and placement run
    * - DR-25
      - The idle budget of 15% of full-load power leaves about 3% for each idle

@@ -687,7 +687,7 @@ repeaters only.
      - 1
      - Level, a partition SRAM failed in the last run
 
-The credit counts are 4 for dispatch, 4 for sector requests and 12 for
+The credit counts are 4 for dispatch, 4 for sector requests and 8 for
 pixels. Each sender resets its counter to the full count, and no initial pulses
 are sent. A sector's two halves arrive in consecutive cycles, half 0 first,
 with the same ``fill_slot``. The top sends a fill only for a slot that has an

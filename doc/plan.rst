@@ -186,7 +186,7 @@ Top
        requests, one request per cycle, with an output register and a skid
        buffer.
    * - ``mem_ret``
-     - Input register, a 10-beat in-order return FIFO, a 3-beat fill queue and
+     - Input register, a 10-beat in-order return FIFO, a fill slice with two waiting beats and
        a fill register per partition, the 256-bit fill buses, and the credit
        output.
    * - ``ret_merge``
@@ -363,7 +363,8 @@ when the reset asserts. They are not scanned. Each partition receives the raw
      - A register keeps a different value in the core until software writes
        it again. A read returns the reset value.
    * - ``trst_n``
-     - The TAP goes to Test-Logic-Reset with IDCODE selected. There is no
+     - The TAP goes to Test-Logic-Reset with IDCODE selected, asynchronously
+       and without a synchronizer, as IEEE 1149.1 intends. There is no
        functional effect, and a BIST run in progress goes on.
      - A data-register scan without an instruction load reads IDCODE.
 
@@ -458,45 +459,46 @@ to the cycles that move the beat on toward its fill bus. The fabric may take up
 to 4 cycles from a credit to its beat. A loop of 10 cycles at one beat per
 cycle needs 10 credits, so the in-order FIFO holds 10 beats.
 
-The FIFO feeds a 3-beat fill queue per partition, and each queue feeds a fill
-register that sends its beat over the 256-bit fill bus in two cycles. The queue
-counts only beats waiting behind the fill register. A partition's fill bus
-drains one beat in two cycles while the FIFO can deliver one per cycle, so a
-run of beats to one partition builds a backlog. Without the queues, the FIFO
-head would stall on a busy fill bus, credits would run out and the other fill
-buses would stand idle. With uniformly random destinations, about one beat in
-four follows another to the same partition.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 50
-
-   * - Fill queue per partition
-     - Sustained return, beats per cycle (estimate)
-   * - 1 beat
-     - 0.929
-   * - 2 beats
-     - 0.992
-   * - 3 beats
-     - 0.9993
-
-These figures come from a queueing model with uniformly random destinations,
-a 10-cycle credit loop and a source that always has a beat ready. The return
-path thus holds 10 + 4 x 3 = 22 beats.
+Each partition has a fill slice behind the FIFO. The slice sends a beat over
+the 256-bit fill bus in two cycles, the lower half straight from the FIFO head
+or a waiting entry, and the upper half from a 256-bit register. Two more beats
+can wait in the slice. A partition's fill bus drains one beat in two cycles
+while the FIFO can deliver one per cycle, so a run of beats to one partition
+builds a backlog. Without waiting entries the FIFO head would stall on a busy
+fill bus, credits would run out and the other fill buses would stand idle.
 
 Note that full load leaves no headroom. Four partitions need exactly one sector
 per cycle, which is the memory return's peak, so a return slot lost at the FIFO
-head is never recovered. With uniformly random destinations the 3-beat queues
-lose about 0.7 to 0.9 slots in 1,000, and each loss eats into the few cycles of data
-that the line buffers hold ahead of decode. Full throughput is therefore stated
-for a fabric that keeps its returns near request order: every beat leaves the
-fabric within 8 positions of its request's place in the request stream. The
-requests of busy partitions are interleaved by the round-robin arbiter, so no
-partition then receives more than 3 beats in any 8 cycles, while its fill bus
-takes 4 in that time, and no queue fills. Any other order is still returned
-correctly, at a rate that can fall below the peak. The workload run uses a
-fabric with this bounded reorder window, and the random-mix run shuffles
-freely.
+head is never recovered, and each loss eats into the few cycles of data that
+the line buffers hold ahead of decode. Full throughput is therefore stated for
+a fabric that keeps its returns near request order: every beat leaves the
+fabric within 8 positions of its request's place in the request stream. Any
+other order is still returned correctly, at a rate that can fall below the
+peak.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Beats waiting per fill slice
+     - Reorder within 8 (estimate)
+     - Uniformly random (estimate)
+   * - 1
+     - 0.991
+     - 0.929
+   * - 2
+     - 1.000
+     - 0.992
+   * - 3
+     - 1.000
+     - 0.9993
+
+These figures are beats per cycle from a queueing model with round-robin
+requests from four busy partitions, a 10-cycle credit loop and a fabric that
+always has a beat due. Two waiting beats hold the full rate at the stated
+order, so the return path holds 10 beats in the FIFO and 2.5 beats in each fill
+slice. The workload run measures the rate on the RTL, and the random-mix run
+shuffles freely with no rate target.
 
 Line-buffer ring
 ----------------
@@ -545,8 +547,17 @@ pulses are sent.
      - 4
      - A free entry for a sector request in ``mem_req``
    * - ``RET_CREDITS``
-     - 12
-     - A free pixel entry (three quads) in the partition's ``ret_merge`` slice
+     - 8
+     - A free pixel entry (two quads) in the partition's ``ret_merge`` slice
+
+The return loop sets the pixel credits. A credit leaves the top's credit flop,
+is registered at the partition's pin, and sends a pixel that is registered
+twice more before it lands in its quad slot, and the slot is freed only when
+its quad is granted. That loop is 8 cycles, so 8 credits sustain one pixel per
+cycle only if the partition sends in the cycle that the credit arrives. The
+tile buffer therefore reads up to two pixels ahead of its credits into a small
+output queue. Note that the loop has no slack: a quad that waits a cycle for
+its grant costs its partition a cycle.
 
 Area and outline
 ----------------

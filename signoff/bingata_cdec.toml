@@ -68,7 +68,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 # Resets
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "cfg_rst_n", "trst_n"]
+from = ["rst_n", "cfg_rst_n"]
 modes = ["func", "mbist"]
 reason = "each pin reaches only its domain's reset synchronizer"
 

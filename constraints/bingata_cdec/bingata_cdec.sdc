@@ -125,11 +125,13 @@ set_input_delay {*}$core -min 0 [get_ports rst_n]
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# cfg_rst_n and trst_n only reach their domain's reset synchronizer, bounded to their own period.
+# cfg_rst_n only reaches its domain's reset synchronizer, bounded to its own period.
 set_max_delay $cfg_period -ignore_clock_latency -from [get_ports cfg_rst_n]
 set_false_path -hold -from [get_ports cfg_rst_n]
-set_max_delay $tck_period -ignore_clock_latency -from [get_ports trst_n]
-set_false_path -hold -from [get_ports trst_n]
+
+# trst_n clears the TAP's flops directly, as IEEE 1149.1 intends. The tester
+# moves it on the falling edge of tck like tms, so its recovery and removal are
+# timed by the input delay above and need no exception.
 
 # Clock crossings
 # Every crossing passes a synchronizer or a request and acknowledge handshake, so hold is not
