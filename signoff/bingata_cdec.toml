@@ -6,7 +6,7 @@ design = "design.json"
 [files]
 synth = "build/bingata_cdec/synth.v"
 def = "build/bingata_cdec/final.def"
-gds = "build/bingata_cdec/final.gds"
+gds = "build/bingata_cdec/bingata_cdec.gds"
 
 # Modes
 [[mode]]

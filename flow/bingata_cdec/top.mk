@@ -117,11 +117,11 @@ $(TOP)/reports/timing_%.rpt: $(TOP)/final.odb $(TOP)/bingata_cdec_slow.spef flow
 	@$(call run_layout,bingata_cdec,timing,timing_$*,SIGNOFF_MODE=$*)
 
 # GDS of the top, with the kit's cells and the partition's own layout
-$(TOP)/bingata_cdec.gds: $(TOP)/final.def $(PART_VIEWS)/cdec_part.gds flow/bingata_cdec/gds.py
+$(TOP)/bingata_cdec.gds: $(TOP)/final.def $(PART_VIEWS)/final.gds flow/bingata_cdec/gds.py
 	@echo "== BINGATA_CDEC GDS"
 	@klayout -zz -rd tech=$(KLAYOUT_TECH) -rd def_file=$< \
 	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
-	  -rd gds_files="$(CELL_GDS) $(PART_VIEWS)/cdec_part.gds" \
+	  -rd gds_files="$(CELL_GDS) $(PART_VIEWS)/final.gds" \
 	  -rd allow_empty='fakeram_.*' -rd top=bingata_cdec -rd out_file=$@ \
 	  -r flow/bingata_cdec/gds.py 2>&1 | tee $(TOP)/logs/gds.log | grep --line-buffered -E '^(gds|FLOW-FAIL)'
 	@test -s $@
