@@ -1,0 +1,102 @@
+====
+Runs
+====
+
+Each row is one run of the layout flow or of synthesis. Setup and hold are the
+worst slack in ps at the slow and fast corner, from the flow's own timing unless
+the row says sign-off. Overflow is global-route overflow, and DRC is the count
+of router violations. Area is standard-cell area without fill. The record named
+in the last column says what the run decided.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 12 12 8 6 8 7 6 9 17
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area um2
+     - Record
+   * - P1
+     - 4b51013
+     - cdec_part
+     - placement
+     - +89.4
+     - 0
+     - -6.7
+     - 0
+     - n/a
+     - 2,807
+     - p1_part_placement.rst
+   * - T1
+     - db7d82b
+     - bingata_cdec
+     - placement
+     - +103.3
+     - 0
+     - +10.4
+     - n/a
+     - n/a
+     - 10,710
+     - t1_top_placement.rst
+   * - P2
+     - adbb8a6
+     - cdec_part
+     - GDS
+     - +134.4 (sign-off)
+     - 0
+     - +10.9 (sign-off)
+     - 0
+     - 0
+     - 3,095
+     - p2_part_gds.rst
+   * - T2
+     - adbb8a6
+     - bingata_cdec
+     - GDS
+     - +95.8
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 15,877
+     - t2_top_gds.rst
+   * - S1
+     - 8b85ad7
+     - bingata_cdec
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 47,373 (all cells)
+     - s1_top_size.rst
+   * - P3
+     - 4e40df9
+     - cdec_part
+     - GDS, sign-off
+     - +61.1 (sign-off)
+     - 0
+     - +6.9 (sign-off)
+     - 0
+     - 0
+     - 3,343
+     - p3_part_signoff.rst
+   * - T3
+     - 70f29a7
+     - bingata_cdec
+     - detailed route (stopped)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - t3_top_pin_access.rst
