@@ -34,6 +34,88 @@ modes = ["func", "mbist"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+[[timing.port]]
+name = "cfg_*"
+modes = ["func", "mbist"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Shift mode keeps the functional budgets of the three interfaces
+[[timing.port]]
+name = "tile_*"
+modes = ["shift"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.500]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "mem_*"
+modes = ["shift"]
+input_ns = [0.0, 0.610]
+output_ns = [0.0, 0.555]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Scan ports, 40% of the period on each side of the tester
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.4444]
+output_ns = [0.0, 0.4444]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# TAP, 2 ns of each half period of tck for the tester and the board
+[[timing.port]]
+name = "tms"
+input_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "tdi"
+input_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "trst_n"
+input_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "tdo"
+output_ns = [0.0, 2.0]
+load_ff = 10
+
+# Clock and reset pins
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_n"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "tck"
+driver = "BUFx4_ASAP7_75t_R"
+
 # Hardened partition
 [[macro]]
 name = "cdec_part"
