@@ -3,7 +3,7 @@
 .PHONY: ci ci-model ci-function ci-layout ci-early
 
 ci: ci-model ci-function ci-layout ci-early
-	@echo "ci: every check passed"
+	@echo "ci: 4 passed, 0 failed"
 
 # Reference model and its generated cases
 ci-model:
@@ -13,14 +13,14 @@ ci-model:
 	python3 model/make_cases.py
 	git diff --exit-code --stat -- tests/cases/pool
 
-# Specification's limits, design description and bench at both levels
+# Limits, design description, bench, coverage and mutants at both levels
 ci-function:
 	@echo "== four-state reset of the RTL, and its bad input"
 	$(MAKE) four_state_reset four_state_reset-test
-	@echo "== partition: lock, design, bench"
-	signoff run signoff/cdec_part.toml --only lock,design,bench
-	@echo "== top: lock, design, bench"
-	signoff run signoff/bingata_cdec.toml --only lock,design,bench
+	@echo "== partition: lock, design, bench, coverage, mutants"
+	signoff run signoff/cdec_part.toml --only lock,design,bench,coverage,mutants
+	@echo "== top: lock, design, bench, coverage, mutants"
+	signoff run signoff/bingata_cdec.toml --only lock,design,bench,coverage,mutants
 
 # Partition through global placement, its equivalence and floorplan checks
 ci-layout:
