@@ -29,13 +29,27 @@ set pins_north {ret_*}
 set pins_west {disp_* clk rst_n test_mode scan_en scan_in* scan_out* mbist_*}
 
 # Power grid
+# The M5 straps run at half the M6 pitch, so that no row end beside a macro
+# halo hangs more than 2.7 um from a strap.
 set strap_pitch 5.4
+set m5_strap_pitch [expr {$strap_pitch / 2}]
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
 set m5_strap_offset 0.3
 set m6_strap_width 0.288
 set m6_strap_spacing 0.096
 set m6_strap_offset 0.513
+
+# Macro straps
+# Drop analysis draws a register file's whole current (about 6 mW) from the
+# middle of its M4 bars, so one core strap across a macro gave 1.3% of drop.
+# Seven wide M5 pairs cover each macro instead. They start 0.9 um inside the
+# west edge, which keeps both pin columns clear in every orientation, and the
+# pitch puts an eighth pair past the east edge, where the grid leaves it out.
+set macro_strap_width 0.216
+set macro_strap_spacing 0.072
+set macro_strap_pitch 1.08
+set macro_strap_offset 0.9
 
 # Reserved M6 bands
 # A band takes a third of two strap pitches and is centred in every other gap
@@ -73,7 +87,7 @@ set placed_wns_floor -55
 # Clock wires are estimated as M5, where the tree is routed, in place of the
 # platform's average of 51 ohm/um.
 set clock_wire_layer M5
-set clock_max_skew 30
+set clock_max_skew 15
 set macro_clock_pins {wclk rclk}
 set macro_clock_offset 60
 set port_buffer_cell BUFx2_ASAP7_75t_R

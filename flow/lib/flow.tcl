@@ -336,32 +336,42 @@ proc flow::check_macro_clocks {pin_names limit} {
   }
 }
 
-# Put a buffer behind every input port whose net reaches anything but buffers
-# Repairs buffer most inputs on their own. The rest, where a pin feeds a
-# register and logic at once, get one here, so that no port drives logic
-# directly. Ports named in skip (the clock and static test pins) stay bare.
+# Put a buffer on every port that meets logic directly
+# Repairs buffer most ports on their own. The rest get one here: an input
+# whose net reaches anything but buffers, such as a pin that feeds a register
+# and logic at once, and an output whose driver has other loads, such as a
+# scan output taken from a flop that also feeds logic. An output's buffer
+# drives the port alone. Ports named in skip (the clock and static test pins)
+# stay bare.
 proc flow::buffer_bare_ports {buffer_cell skip} {
   set block [ord::get_db_block]
   set buffered {}
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     set net [$bterm getNet]
-    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $name in $skip} {
+    set direction [$bterm getIoType]
+    if {$net eq "NULL" || $direction ni {INPUT OUTPUT} || [$bterm getSigType] ne "SIGNAL" || $name in $skip} {
       continue
     }
-    set bare 0
+    set bare [expr {$direction eq "OUTPUT" && [llength [$net getITerms]] > 1}]
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
-      if {![string match BUF* [$master getName]] && ![string match HB* [$master getName]]} {
+      if {$direction eq "INPUT" && ![string match BUF* [$master getName]] && ![string match HB* [$master getName]]} {
         set bare 1
       }
     }
-    if {$bare} {
-      set index [llength $buffered]
+    if {!$bare} {
+      continue
+    }
+    set index [llength $buffered]
+    if {$direction eq "INPUT"} {
       insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] \
         -buffer_name port_buffer_$index -net_name port_net_$index
-      lappend buffered $name
+    } else {
+      insert_buffer -buffer_cell $buffer_cell -load_pins [get_ports $name] \
+        -buffer_name port_buffer_$index -net_name port_net_$index
     }
+    lappend buffered $name
   }
   puts "check: [llength $buffered] bare ports buffered: $buffered"
 }
