@@ -528,13 +528,15 @@ instruction register has 4 bits, and Capture-IR loads 0101.
    * - MBIST bit
      - Capture-DR value
    * - [0]
-     - A run is in progress
+     - A run is in progress, from the moment the core accepts the start
+       (a start can wait for an invalidation sweep to end)
    * - [1]
      - A run has finished since the last start
    * - [2]
-     - A top SRAM failed
+     - A top SRAM failed in the last run, cleared when a start is accepted
    * - [6:3]
-     - Bit 3+p: an SRAM of partition p failed
+     - Bit 3+p: an SRAM of partition p failed in the last run, cleared when
+       a start is accepted
    * - [7]
      - 0
 

@@ -117,6 +117,10 @@ module cdec_mbist (
           settle <= 2'd0;
           if (start_pending) begin
             state <= SETTLE;
+            running <= 1'b1;
+            done <= 1'b0;
+            top_fail <= 1'b0;
+            part_fail <= 4'd0;
           end
         end
         SETTLE: begin
@@ -127,10 +131,6 @@ module cdec_mbist (
           end
           if (begin_run) begin
             state <= MARCH;
-            running <= 1'b1;
-            done <= 1'b0;
-            top_fail <= 1'b0;
-            part_fail <= 4'd0;
             mbist_start <= 4'hF;
             element <= 3'd0;
             phase <= 1'b0;
