@@ -40,7 +40,7 @@
       "+test=reset_core",
       "+test=reset_cfg",
       "+test=idle_wake",
-      "+test=mbist_tap +sram_fault=u_meta_cache.u_way1,u_part2.u_line_buf +sram_fault_bit=5 +sram_fault_ns=15000",
+      "+test=mbist_tap +sram_fault=u_meta_cache.u_way1,u_part2. +sram_fault_bit=5 +sram_fault_ns=15000",
       "+test=one_partition",
       "+test=idle_power"
     ],

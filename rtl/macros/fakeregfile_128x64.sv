@@ -35,9 +35,22 @@ module fakeregfile_128x64 (
     return 1'b0;
   endfunction
 
+  // Drop the escapes that a flat netlist puts in its instance names
+  function automatic string plain_path(input string path);
+    string plain;
+    plain = "";
+    for (int i = 0; i < path.len(); i++) begin
+      if (path[i] != "\\" && path[i] != " ") begin
+        plain = {plain, path.substr(i, i)};
+      end
+    end
+    return plain;
+  endfunction
+
   function automatic logic names_instance(input string list, input string path);
     int start;
     start = 0;
+    path = plain_path(path);
     for (int i = 0; i <= list.len(); i++) begin
       if (i == list.len() || list[i] == ",") begin
         if (i > start && path_contains(path, list.substr(start, i - 1))) return 1'b1;
