@@ -30,10 +30,12 @@ set pins_west {disp_* clk rst_n test_mode scan_en scan_in* scan_out* mbist_*}
 
 # Power grid
 # The M5 straps run at half the M6 pitch, so that no row end beside a macro
-# halo hangs more than 2.7 um from a strap.
+# halo hangs more than 2.7 um from a strap. They are as wide as the macro
+# straps, because a clock leaf buffer at a row end still dropped 0.50% on VSS
+# through straps of 0.12 um.
 set strap_pitch 5.4
 set m5_strap_pitch [expr {$strap_pitch / 2}]
-set m5_strap_width 0.12
+set m5_strap_width 0.216
 set m5_strap_spacing 0.072
 set m5_strap_offset 0.3
 set m6_strap_width 0.288
