@@ -26,7 +26,7 @@ or check that does not exist yet.
      - high
      - A raw payload has no fragment-count section and field i starts at bit
        128i, so a raw tile is exactly 16 sectors.
-     - workload, random_mix (planned)
+     - workload, random_mix
    * - DR-2
      - With ``tile_ret_ready`` and ``mem_req_ready`` taken only into flops,
        the output register learns of a transfer a cycle late, and both ports
@@ -35,7 +35,7 @@ or check that does not exist yet.
      - The ready input drives its output register's load enable directly, and
        a skid buffer gives the arbiter a registered ready. Credits carry flow
        control across the partition boundary.
-     - workload, random_mix (planned)
+     - workload, random_mix
    * - DR-3
      - Two fills to one set each write back the tag word they read earlier.
        The second restores a stale tag, and a later hit returns another tile's
@@ -43,13 +43,13 @@ or check that does not exist yet.
      - high
      - A fill reads the tag word again before writing it, and fills to one
        set are serialized.
-     - set_conflict (planned)
+     - set_conflict
    * - DR-4
      - Three misses to one set that return in reverse order let a fill evict
        a header before its requests are served, with no bound on refetches.
      - medium
      - A returning header goes straight to the requests waiting for it.
-     - set_conflict (planned)
+     - set_conflict
    * - DR-5
      - The credit loop (6 cycles inside plus the fabric's latency) is longer
        than an 8-beat return buffer. A fabric with 3 cycles of latency gives
@@ -57,14 +57,14 @@ or check that does not exist yet.
      - medium
      - The fabric's credit-to-beat latency is at most 4 cycles for full rate,
        the FIFO holds 10 beats, and the fabric clears its count at ``rst_n``.
-     - workload (planned)
+     - workload
    * - DR-6
      - The tag SRAM starts unknown and keeps its entries across ``rst_n``. The
        first lookup gives an unknown hit and ``mem_req_valid`` goes to X.
      - high
      - Each ``rst_n`` release is followed by a sweep that writes all 256 tag
        words invalid, with ``tile_req_ready`` low until it is done.
-     - four_state_reset, reset_core (planned)
+     - four_state_reset, reset_core
    * - DR-7
      - Synchronous resets behind closed root gates see no clock edge. Outputs
        leave reset unknown, and a partition resumes a dropped tile.
@@ -73,13 +73,13 @@ or check that does not exist yet.
        least 8 cycles, and each partition has one root gate with its reset
        synchronizer on the ungated clock. The top does not gate the
        partitions' clocks.
-     - reset_core, four_state_reset (planned)
+     - reset_core, four_state_reset
    * - DR-8
      - A scan chain runs from ``cfg_clk`` flops into ``clk`` flops. The path
        is untimed in shift and fails hold at FF.
      - medium
      - The ``cfg_clk`` flops have chain 16 to themselves.
-     - scan_shift, sign-off crossing check in shift mode (planned)
+     - scan_shift; the crossings check of the partition's sign-off in shift mode (run P3), and of the top's (planned)
    * - DR-9
      - ``rst_n`` alone resets the core's register copies while software still
        reads back its values. Clear tiles return zeros and headers are fetched
@@ -87,7 +87,7 @@ or check that does not exist yet.
      - medium
      - After each ``rst_n`` release the core fetches the whole register
        image, and ``tile_req_ready`` stays low until it has landed.
-     - reset_core (planned)
+     - reset_core
    * - DR-10
      - The top's storage alone needs more area than was planned for all its
        cells, and the south band would be 86% full before the clock tree.
@@ -95,14 +95,14 @@ or check that does not exist yet.
      - The top's area and bands are derived from its flop count, now about
        9,500 um2 of cells and a 45 um south band. The first synthesis replaces
        these estimates before the outline is locked.
-     - first synthesis/placement run (planned)
+     - runs S1 and T1
    * - DR-11
      - With each rail's bumps 100 um apart and straps only under bump rows,
        the top's grid alone drops about 2%, above its former share of 1.8%.
      - high
      - The split is 2.0% top and 0.4% partition. M8 and M9 form a full mesh,
        and sign-off feeds each bump at its footprint.
-     - grid-only IR run at floorplan, sign-off IR at both levels (planned)
+     - grid-only drop at the top's floorplan (run T1), sign-off IR of the partition (run P4); the top's sign-off IR (planned)
    * - DR-12
      - An idle top with its ready flop frozen high accepts a request that its
        stopped flops cannot capture. A dispatch to a partition gated at two
@@ -110,14 +110,14 @@ or check that does not exist yet.
      - high
      - ``tile_req`` runs on the ungated clock, no transfer is presented to
        flops whose clock may be stopped, and each partition has one root gate.
-     - idle_wake (planned)
+     - idle_wake
    * - DR-13
      - The latency table counts the fill as 4 cycles and pixel 0 twice. In
        raster order the real total is 30 to 32 cycles.
      - medium
      - Pixel fields are stored in quad order, and the corrected table sums to
        26 cycles.
-     - latency (planned)
+     - latency
    * - DR-14
      - Between ``rst_n`` asserting and the synchronous resets acting,
        ``tile_req_ready`` stays high, and the color cache counts transfers
@@ -125,14 +125,14 @@ or check that does not exist yet.
      - high
      - The port transfer flops are cleared asynchronously by their domain's
        synchronizer output and are not scanned.
-     - reset_core, reset_cfg (planned)
+     - reset_core, reset_cfg
    * - DR-15
      - A decode context holds the fetch pointers, so with one context the next
        tile waits for a whole memory round trip, about 57 cycles.
      - medium
      - Fetch runs per tile descriptor, apart from the contexts. With two
        contexts no gap opens between tiles.
-     - latency (planned)
+     - latency
    * - DR-16
      - A clear header stays cached after the GPU draws over the tile, after a
        ``HEADER_BASE`` change and after memory BIST. Later requests return the
@@ -141,7 +141,7 @@ or check that does not exist yet.
      - The ``INVALIDATE`` command, and automatic invalidation after a
        ``HEADER_BASE`` write and after memory BIST. The write is acknowledged
        when the sweep is done.
-     - random_mix, mbist_tap (planned)
+     - random_mix, mbist_tap
    * - DR-17
      - The top's IR run holds no current for the four partitions (31.2 mW of
        their SRAMs and all their cells). Both levels can pass while the real
@@ -150,7 +150,7 @@ or check that does not exist yet.
      - Each partition's measured full-load power enters the top's IR run as
        ``cdec_part`` macro power at its M6 supply pins. A missing figure fails
        the run.
-     - top IR run (planned)
+     - the top's sign-off IR, which takes each partition's power from its own sign-off run (planned)
    * - DR-18
      - A clear-color write is acknowledged before the core uses it, so the
        next clear tile returns the old color. A value that lands mid-tile
@@ -159,7 +159,7 @@ or check that does not exist yet.
      - A write is acknowledged after the core has applied it, or at once while
        ``rst_n`` holds the core in reset. A clear tile captures its color once,
        before its first beat.
-     - random_mix, reset_core (planned)
+     - random_mix, reset_core
    * - DR-19
      - With the line buffer freed by whole tiles, the next fetch starts only
        when a tile ends. That leaves 9 of 64 cycles for arbitration and
@@ -167,7 +167,7 @@ or check that does not exist yet.
      - high
      - The line buffer is a ring of 32 sector slots freed by sector, and a
        dispatch is accepted when a descriptor is free.
-     - workload, latency (planned)
+     - workload, latency
    * - DR-20
      - The 10-beat return buffer covers the credit loop but not a run of beats
        to one partition, whose fill bus takes two cycles a beat. Credits run
@@ -177,7 +177,7 @@ or check that does not exist yet.
        wait behind the one on the bus. With the fabric order of DR-21 a
        queueing estimate gives the full rate with two waiting beats, against
        0.991 beat per cycle with one.
-     - workload (planned)
+     - workload
    * - DR-21
      - Full load needs exactly one sector per cycle, the memory return's peak.
        With uniformly random return order the 3-beat queues still lose about
@@ -187,14 +187,14 @@ or check that does not exist yet.
      - Full throughput is stated for a fabric that returns each beat within 8
        positions of its request, which two waiting beats per fill slice
        absorb. Freer orders stay correct at a lower rate.
-     - workload (bounded reorder), random_mix (free shuffle) (planned)
+     - workload (bounded reorder), random_mix (free shuffle)
    * - DR-22
      - A ``cfg_clk`` root gate that opened only for writes gives
        ``cfg_rst_n`` no edges, so a register keeps its old value after the
        reset, and reads see a stale ``STATUS``.
      - medium
      - The ``cfg_clk`` registers have no root gate, only load enables.
-     - reset_cfg (planned)
+     - reset_cfg
    * - DR-23
      - A header that states 16 sectors for a tile whose fields end in sector
        0 lets decoding finish early. Its slots were freed while their fills
@@ -203,7 +203,7 @@ or check that does not exist yet.
      - medium
      - A slot is freed only once its fill has landed and decoding has passed
        it.
-     - random_mix (tiles with over-long length fields) (planned)
+     - random_mix (tiles with over-long length fields)
    * - DR-24
      - The top's storage was undercounted: 12 pixel credits per partition,
        whole-beat fill registers and the register copies bring the top to
@@ -223,17 +223,17 @@ or check that does not exist yet.
      - medium
      - The idle power is measured per level from the first netlist, and a
        miss is listed with its figure.
-     - power_ratio (planned)
+     - power_ratio
    * - DR-26
      - After ``cfg_rst_n`` and then ``rst_n``, the core fetched the reset
        values while the specification promised the values last written.
      - low
      - The core takes the current register contents after ``rst_n``, which
        are the reset values for a register that ``cfg_rst_n`` cleared.
-     - reset_core, reset_cfg (planned)
+     - reset_core, reset_cfg
    * - DR-27
      - ``rst_n`` during a BIST run was not specified.
      - low
      - The run is abandoned, MBIST bits [1:0] read 0, and the normal tag sweep
        follows.
-     - reset_core (planned)
+     - reset_core

@@ -6,13 +6,6 @@ contexts, the return read-ahead, the core sized for growth after placement)
 and ran the whole sign-off on it. The run took 3 minutes of layout and 7.6
 minutes of sign-off.
 
-.. image:: cdec_part_p3.png
-   :width: 560
-
-The line-buffer macros stand on the south edge and the tile-buffer macros on
-the north edge; the dark horizontal bands are the M6 tracks kept free for the
-top's buses.
-
 25 checks passed, among them bench, coverage, mutants (five survivors within
 the bars), gatesim, equiv, structure, crossings, slack in all three modes at
 both corners, clocks, sdc, routing, DRC and LVS. Three failed::

@@ -89,6 +89,28 @@ in the last column says what the run decided.
      - 0
      - 3,343
      - p3_part_signoff.rst
+   * - P4
+     - 1986b7f
+     - cdec_part
+     - GDS, sign-off
+     - +104.7 (sign-off)
+     - 0
+     - +1.8 (sign-off)
+     - 0
+     - 0
+     - 3,345
+     - p4_part_grid.rst
+   * - P5
+     - fbef547
+     - cdec_part
+     - GDS, sign-off
+     - +68.3 (sign-off)
+     - 0
+     - +3.3 (sign-off)
+     - 0
+     - 0
+     - 3,370
+     - p5_part_signoff.rst
    * - T3
      - 70f29a7
      - bingata_cdec
