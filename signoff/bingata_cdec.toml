@@ -143,9 +143,9 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_part*/scan_in*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after placement"
+reason = "scan flops are swapped in after the floorplan and stitched after placement, and each partition chain now follows a top segment"
 
 # Resets
 [[crossing]]
@@ -153,6 +153,36 @@ scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func", "mbist"]
 reason = "each pin reaches only its domain's reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_part0.rst_n", "u_part1.rst_n", "u_part2.rst_n", "u_part3.rst_n"]
+modes = ["func", "mbist"]
+reason = "each partition takes the raw rst_n into its own reset synchronizer on its ungated clock, which the partition's own crossings check judges"
+
+# Register port handshake and status
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_regs.hold_request", "u_cfg_regs.hold_ack", "u_cfg_regs.sequence_done", "u_cfg_regs.image_need", "u_cfg_regs.idle_status", "u_cfg_regs.sweeping_status", "u_core_reset.stage2"]
+reason = "four-phase request and acknowledge between cfg_clk and clk, and status levels, each from one flop into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_regs.part_enable_register", "u_cfg_regs.header_base_register", "u_cfg_regs.clear_color_register", "u_cfg_regs.hold_invalidate"]
+reason = "the register image is held while hold_request is high, and clk copies it only once the synchronized request arrives"
+
+# Memory BIST through the TAP
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_jtag_tap.bist_request", "u_mbist.start_ack", "u_mbist.running", "u_mbist.done", "u_mbist.top_fail", "u_mbist.part_fail"]
+reason = "start request and acknowledge between tck and clk, and BIST status levels that change once a run and are read at Capture-DR"
+
+# Reserved request bits
+[[allow]]
+what = "unread_input"
+names = ["tile_req_data[48]", "tile_req_data[49]", "tile_req_data[50]", "tile_req_data[51]", "tile_req_data[52]", "tile_req_data[53]", "tile_req_data[54]", "tile_req_data[55]", "tile_req_data[56]", "tile_req_data[57]", "tile_req_data[58]", "tile_req_data[59]", "tile_req_data[60]", "tile_req_data[61]", "tile_req_data[62]", "tile_req_data[63]"]
+reason = "bits 63 to 48 of a tile request are reserved and ignored, as the interface specification states"
 
 # Power
 [power]

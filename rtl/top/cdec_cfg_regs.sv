@@ -97,17 +97,33 @@ module cdec_cfg_regs (
     .data_out(ready_cfg)
   );
 
+  // Register the status levels before they cross
+  // Both are decoded from several core flops, and a synchronizer must see
+  // one flop, or a glitch of the decode can be captured.
+  logic idle_status;
+  logic sweeping_status;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      idle_status <= 1'b1;
+      sweeping_status <= 1'b0;
+    end else begin
+      idle_status <= idle;
+      sweeping_status <= sweeping;
+    end
+  end
+
   cdec_bit_sync u_idle (
     .clk(cfg_clk),
     .rst_n(cfg_rst_n_sync),
-    .data_in(idle),
+    .data_in(idle_status),
     .data_out(idle_cfg)
   );
 
   cdec_bit_sync u_sweeping (
     .clk(cfg_clk),
     .rst_n(cfg_rst_n_sync),
-    .data_in(sweeping),
+    .data_in(sweeping_status),
     .data_out(sweeping_cfg)
   );
 
