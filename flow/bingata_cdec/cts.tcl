@@ -205,6 +205,7 @@ flow::step "repair timing"
 # Setup is repaired at the slow corner and hold at the fast one
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+flow::buffer_bare_ports $port_buffer_cell $bare_ports
 
 flow::step "detailed placement"
 detailed_placement

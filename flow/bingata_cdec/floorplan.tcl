@@ -131,6 +131,18 @@ flow::step "place the partitions"
 # column p % 2 and row p / 2.
 set array_lx [expr {$core_lx + $west_w}]
 set array_ly [expr {$core_ly + $south_h}]
+
+# Raise the array by part of a track so that the west pins land on the top's M4 tracks.
+# The partition lays its own M4 tracks through its pins at an offset that follows its
+# SRAM rows, so the offset is read from its abstract on every run.
+set pin_layer [[ord::get_db_tech] findLayer $pin_layer_horizontal]
+set pin_pitch [$pin_layer getPitch]
+lassign [[$block findTrackGrid $pin_layer] getGridPatternY 0] track_origin
+set part_pin_y [flow::pin_height [[lindex $partitions 0] getMaster] $pin_layer 0]
+set array_lift [expr {($track_origin - round($array_ly * $dbu) - $part_pin_y) % $pin_pitch}]
+set array_ly [expr {$array_ly + [microns $array_lift]}]
+puts [format "core partitions raised by %.3f um onto the %s tracks" [microns $array_lift] $pin_layer_horizontal]
+
 foreach inst $partitions index {0 1 2 3} {
     set x [expr {$array_lx + ($index % 2) * ($part_w + $channel_x)}]
     set y [expr {$array_ly + ($index / 2) * ($part_h + $channel_y)}]
@@ -148,6 +160,7 @@ foreach inst $sram_order {
     set slot_y [expr {$slot_y + [snap_up [expr {[microns [[$inst getMaster] getHeight]] + 2 * $halo}] $grid_y]}]
 }
 flow::check_macros $macro_orients
+flow::check_macro_pins $pin_layer
 
 flow::step "cut rows and add taps"
 # The end caps are tap cells too, so the short rows in the column channel are tapped.
@@ -172,6 +185,10 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 source [file join [file dirname [info script]] pdn.tcl]
+
+# Check that the router finds a way into every block pin past the supply metal
+flow::step "check the block pins"
+pin_access
 
 flow::check_supplies
 flow::report_figures floorplan

@@ -76,6 +76,11 @@ set sram_clock_buffer BUFx12f_ASAP7_75t_R
 set sram_buffer_offset 2.0
 set macro_clock_offset 40
 
+# Port buffers
+# The clocks and the static test_mode stay bare, every other port gets a buffer of its own.
+set port_buffer_cell BUFx2_ASAP7_75t_R
+set bare_ports {clk cfg_clk tck test_mode}
+
 # Routing
 set route_setup_margin 10
 set slew_margin 10

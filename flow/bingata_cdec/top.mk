@@ -23,7 +23,7 @@ $(TOP)/%: export FLOW_TOP := bingata_cdec
 
 .PHONY: bingata_cdec bingata_cdec-synth bingata_cdec-floorplan bingata_cdec-scan bingata_cdec-place \
   bingata_cdec-cts bingata_cdec-route bingata_cdec-eco bingata_cdec-final bingata_cdec-timing \
-  bingata_cdec-gds bingata_cdec-drop bingata_cdec-image
+  bingata_cdec-gds bingata_cdec-drop bingata_cdec-image bingata_cdec-bumps
 
 bingata_cdec: bingata_cdec-timing bingata_cdec-gds bingata_cdec-drop bingata_cdec-image
 bingata_cdec-synth: $(TOP)/synth.v
@@ -117,18 +117,26 @@ $(TOP)/reports/timing_%.rpt: $(TOP)/final.odb $(TOP)/bingata_cdec_slow.spef flow
 	@$(call run_layout,bingata_cdec,timing,timing_$*,SIGNOFF_MODE=$*)
 
 # GDS of the top, with the kit's cells and the partition's own layout
+# The kit has no layout for its SRAMs, so they stay empty here and inside the partition too.
 $(TOP)/bingata_cdec.gds: $(TOP)/final.def $(PART_VIEWS)/final.gds flow/bingata_cdec/gds.py
 	@echo "== BINGATA_CDEC GDS"
 	@klayout -zz -rd tech=$(KLAYOUT_TECH) -rd def_file=$< \
 	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
 	  -rd gds_files="$(CELL_GDS) $(PART_VIEWS)/final.gds" \
-	  -rd allow_empty='fakeram_.*' -rd top=bingata_cdec -rd out_file=$@ \
+	  -rd allow_empty='fake(ram|regfile)_.*' -rd top=bingata_cdec -rd out_file=$@ \
 	  -r flow/bingata_cdec/gds.py 2>&1 | tee $(TOP)/logs/gds.log | grep --line-buffered -E '^(gds|FLOW-FAIL)'
 	@test -s $@
 
 # Static drop of the grid alone, fed at the bumps
 $(TOP)/reports/drop.rpt: $(TOP)/floorplan.odb flow/bingata_cdec/drop.tcl
 	@$(call run_layout,bingata_cdec,drop,drop)
+
+# Bump feed points for the sign-off drop analysis, as TOML lines for its [power] table
+bingata_cdec-bumps: $(TOP)/bump_sources.toml
+
+$(TOP)/bump_sources.toml: $(TOP)/final.def flow/bingata_cdec/bump_sources.py
+	@echo "== BINGATA_CDEC bump feed points"
+	@flow/bingata_cdec/bump_sources.py $< > $@
 
 $(TOP)/%.png: $(TOP)/%.def flow/bingata_cdec/image.tcl
 	@echo "== BINGATA_CDEC picture of $*"
