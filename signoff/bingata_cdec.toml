@@ -1,6 +1,6 @@
 # bingata_cdec, the top level
 
-include = "signoff/bingata_cdec.limits.toml"
+include = ["signoff/bingata_cdec.limits.toml", "signoff/bingata_cdec_bumps.toml"]
 design = "design.json"
 
 [files]
@@ -185,7 +185,14 @@ names = ["tile_req_data[48]", "tile_req_data[49]", "tile_req_data[50]", "tile_re
 reason = "bits 63 to 48 of a tile request are reserved and ignored, as the interface specification states"
 
 # Power
+# Each partition draws its cells' own full-load power from its sign-off run
+# (9.6 mW in run P5) plus the specification's 1.2 mW for each line-buffer
+# and 1.5 mW for each tile-buffer register file. Sign-off's default takes the
+# partition's whole run, 47.4 mW, which counts the register files twice:
+# their Liberty power (about 30 mW) and the specification's figures added on
+# top of it.
 [power]
 workload = "test=workload"
+macro_mw.cdec_part = 17.4
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
