@@ -562,34 +562,42 @@ its grant costs its partition a cycle.
 Area and outline
 ----------------
 
-The cell counts and areas below are estimates. Replace them with the figures
-of the first synthesis before you lock the outline. Macro areas are taken from
-the kit's abstracts.
+The figures below come from synthesis and the floorplan of the RTL at freeze
+(runs P5 and T4 in the run records). Macro areas are taken from the kit's
+abstracts.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 22 30 30
+   :widths: 18 26 26 30
 
    * - Level
-     - Cells (estimate)
+     - Cells after synthesis
      - Macros
      - Outline
    * - ``cdec_part``
-     - about 22,000, about 3,300 um2
-     - 1,500 um2 (4 x 8.36 x 28.0 um, 2 x 8.36 x 33.6 um)
-     - (3,300 + 1,500) / 0.54 = 8,900 um2, core 115 x 77 um (1.5 to 1)
+     - 16,877 with 5,026 flops, 3,370 um2 in the final layout
+     - 1,498 um2 (4 x 8.36 x 28.0 um, 2 x 8.36 x 33.6 um)
+     - core 8,820 um2, 115.0 x 76.7 um (1.5 to 1), die 117.2 x 78.8 um,
+       55.9% used in the final layout
    * - ``bingata_cdec`` logic
-     - about 28,000 with about 17,500 flops, about 9,500 um2
-     - 3,500 um2 (2 x 16.72 x 84 um, 16.72 x 42 um)
-     - die about 295 x 225 um
+     - 43,888 with 22,473 flops, 8,738 um2
+     - 3,511 um2 (2 x 16.72 x 84 um, 16.72 x 42 um)
+     - die 287.3 x 250.6 um
 
-The top's flops are mostly storage on the return path. The input register, the
-22 beats of the FIFO and queues, and the four fill registers come to about
-12,800 flops. The return side (quad assembly, output register and skid buffer)
-adds about 3,100, and ``meta_cache``, ``cfg_regs``, ``mem_req`` and control
-about 1,600. The fill queues alone add 6,144 flops, about 2,800 um2 with their
-read multiplexers. At about 28,000 cells the top stays below its ceiling of
-32,000 cells.
+The partition's core is sized from its synthesized area with every flop
+counted at its scan flop's size, plus 6% for the clock tree, hold repair and
+port buffers that come after placement, at 54% and 1.5 to 1. With three decode
+contexts the partition is 16,877 cells against the 22,000 that were planned;
+two contexts (18,091 cells in a trial synthesis with another script) already
+close the gap between tiles, and the third was kept because the plan sizes
+``CONTEXTS`` to the value nearest the planned count.
+
+The top is larger than the 16,000 cells that were planned because its storage
+on the return path is larger. The input register, the 10-beat FIFO and the
+four fill slices hold about 9,300 flops, and the return side (8 pixel credits
+per partition, the output register and its skid buffer) about 5,200. The
+top's synthesized netlist must stay under 48,000 cells, 1.5 times the
+32,000 of its limits, which it does.
 
 The die follows from the partition array and three bands of top logic around
 it:
@@ -601,29 +609,23 @@ it:
    * - Dimension
      - Derivation
      - Size
-   * - Array width
-     - 2 x 115 um + one 12 um channel
-     - 242 um
-   * - Array height
-     - 2 x 77 um + one 12 um channel
-     - 166 um
+   * - Array
+     - 2 x 117.2 um wide and 2 x 78.8 um high (partition dies), with channels
+       of 10.7 um between the columns and 11.9 um between the rows
+     - 245 x 170 um
    * - West column
-     - ``meta_cache`` macros (16.7 um wide) with their logic and the west
-       pins
-     - 50 um
+     - the three ``meta_cache`` macros stacked, 218 um with their spacing,
+       and their logic at 30%
+     - 32.8 um
    * - North band
-     - about 1,500 um2 of return logic at 56% over 242 um
-     - 11 um
+     - 2,871 um2 of return logic over 247 um
+     - 25.9 um
    * - South band
-     - about 6,300 um2 of request and return logic at 58% over 242 um
-       (estimate)
-     - 45 um
+     - 5,928 um2 of request and return logic over 247 um
+     - 49.7 um
    * - Die
-     - 50 + 242 wide and 11 + 166 + 45 high, plus edge margins
-     - about 295 x 225 um
-
-The three ``meta_cache`` macros stack to 84 + 84 + 42 = 210 um along the west
-edge, which also sets a lower bound on the die height.
+     - core 279.9 x 246.2 um, with edge margins
+     - 287.3 x 250.6 um
 
 Floorplan
 =========
@@ -852,3 +854,13 @@ The project's own checks cover what the sign-off command does not measure:
 
 Sign-off covers timing in all modes at both corners, equivalence, clock
 crossings, the power grid, static IR drop and the layout checks at each level.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 9a7427f, with coverage of 90% of lines and
+branches reached by the bench and mutants within their bars at both levels.
+The outlines that the utilization targets give at that commit are a partition
+core of 115.0 x 76.7 um (die 117.2 x 78.8 um) and a top die of
+287.3 x 250.6 um. From here on an RTL change needs a reason from a report, a
+review or a failing test, written in its commit message.

@@ -122,3 +122,14 @@ in the last column says what the run decided.
      - n/a
      - n/a
      - t3_top_pin_access.rst
+   * - T4
+     - b43cab6
+     - bingata_cdec
+     - GDS, sign-off in parts
+     - +44.4 (sign-off, layout 2)
+     - 0
+     - +2.9 (flow, layout 3)
+     - 0
+     - 0
+     - 14,200
+     - t4_top_signoff.rst
