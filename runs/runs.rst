@@ -133,3 +133,14 @@ in the last column says what the run decided.
      - 0
      - 14,200
      - t4_top_signoff.rst
+   * - T5
+     - b43cab6
+     - bingata_cdec
+     - GDS, logic sign-off
+     - +86.2
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 14,077
+     - t5_top_logic.rst

@@ -142,24 +142,24 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 
 # Scan
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_part*/scan_in*"]
+hold = { scan_en = 0, test_mode = 0, "u_part*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after placement, and each partition chain now follows a top segment"
+reason = "scan flops are swapped in after the floorplan and stitched after placement, and each partition chain then follows a top segment, so a partition's scan inputs, which act only while scan_en is high, are held in the comparison"
 
 # Resets
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "cfg_rst_n"]
-modes = ["func", "mbist"]
-reason = "each pin reaches only its domain's reset synchronizer"
-
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
 to = ["u_part0.rst_n", "u_part1.rst_n", "u_part2.rst_n", "u_part3.rst_n"]
 modes = ["func", "mbist"]
 reason = "each partition takes the raw rst_n into its own reset synchronizer on its ungated clock, which the partition's own crossings check judges"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func", "mbist"]
+reason = "each pin reaches only its domain's reset synchronizer"
 
 # Register port handshake and status
 [[crossing]]
