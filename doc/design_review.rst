@@ -102,7 +102,7 @@ or check that does not exist yet.
      - high
      - The split is 2.0% top and 0.4% partition. M8 and M9 form a full mesh,
        and sign-off feeds each bump at its footprint.
-     - grid-only drop at the top's floorplan (run T1), sign-off IR of the partition (run P4); the top's sign-off IR (planned)
+     - grid-only drop at the top's floorplan (run T1), sign-off IR of the partition (run P5, 0.414%, open) and of the top fed at the bumps (run T5, 1.48%)
    * - DR-12
      - An idle top with its ready flop frozen high accepts a request that its
        stopped flops cannot capture. A dispatch to a partition gated at two
@@ -150,7 +150,7 @@ or check that does not exist yet.
      - Each partition's measured full-load power enters the top's IR run as
        ``cdec_part`` macro power at its M6 supply pins. A missing figure fails
        the run.
-     - the top's sign-off IR, which takes each partition's power from its own sign-off run (planned)
+     - the top's sign-off IR with 17.4 mW a partition, 1.48% (run T5)
    * - DR-18
      - A clear-color write is acknowledged before the core uses it, so the
        next clear tile returns the old color. A value that lands mid-tile

@@ -36,5 +36,10 @@ The partitions' scan inputs, which act only while ``scan_en`` is high, are now
 held in the comparison, and the entry that lets ``rst_n`` into each
 partition's own synchronizer comes ahead of the reset entry that takes the
 rest. The run that followed passed lock, structure, crossings (9 of 9), equiv
-(6 of 6) and rtl (6 of 6). Timing, layout and the decks were not run on this
-layout.
+(6 of 6) and rtl (6 of 6).
+
+A run of ``--only ir`` on this layout, fed at the 663 VDD and 816 VSS points
+of the bump footprints and with each partition at 17.4 mW, read 1.48% on VDD
+against the top's 2.0% (10.4 mV). With the partition's 0.414% the two levels
+add to 1.9%, inside the 2.4% that 3% at 1.25 times full load leaves. Timing,
+layout and the decks were not run on this layout.
