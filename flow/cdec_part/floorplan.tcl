@@ -109,8 +109,29 @@ set core_y0 $core_margin
 set core_x1 [expr {$core_margin + $core_width}]
 set core_y1 [expr {$core_margin + $core_height}]
 
-# Spread macros of one master along an edge with equal gaps, the western half
-# in one orientation and the eastern half in the other
+# Spread macros of one master along an edge with nearly equal gaps, the
+# western half in one orientation and the eastern half in the other.
+# Each macro is then moved by at most half an M5 strap pitch, so that the rows
+# cut by its halo end beside a core strap pair on both sides: the core straps
+# stop at the halo, and a row end 2 um from the nearest strap put a clock leaf
+# buffer over the partition's VSS drop limit (run P5).
+proc strap_aligned_x {x width} {
+  global core_x0 site_width macro_halo m5_strap_pitch m5_strap_offset m5_strap_width m5_strap_spacing
+  # The western halo edge stands one site east of a strap pair
+  set pair_end [expr {$m5_strap_offset + 2 * $m5_strap_width + $m5_strap_spacing}]
+  set first [expr {ceil(($pair_end + $site_width + $macro_halo) / $site_width) * $site_width}]
+  set k [expr {round(($x - $core_x0 - $first) / $m5_strap_pitch)}]
+  set aligned [expr {$core_x0 + $first + $k * $m5_strap_pitch}]
+  set aligned [expr {$core_x0 + round(($aligned - $core_x0) / $site_width) * $site_width}]
+  # Report how far each halo edge lies from the nearest strap pair
+  set west_gap [expr {$aligned - $macro_halo - $core_x0 - $pair_end - $k * $m5_strap_pitch}]
+  set east_edge [expr {$aligned + $width + $macro_halo - $core_x0}]
+  set next_pair [expr {$m5_strap_offset + ceil(($east_edge - $m5_strap_offset) / $m5_strap_pitch) * $m5_strap_pitch}]
+  puts [format "  moved %+.3f um: halo edges %.3f um (west) and %.3f um (east) from a strap pair" \
+    [expr {$aligned - $x}] $west_gap [expr {$next_pair - $east_edge}]]
+  return $aligned
+}
+
 proc place_row {insts y west_orient east_orient} {
   global core_x0 core_width site_width dbu
   set insts [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $insts]
@@ -120,7 +141,7 @@ proc place_row {insts y west_orient east_orient} {
   set index 0
   foreach inst $insts {
     set x [expr {$core_x0 + $gap + $index * ($width + $gap)}]
-    set x [expr {$core_x0 + round(($x - $core_x0) / $site_width) * $site_width}]
+    set x [strap_aligned_x $x $width]
     set orient [expr {$index < $count / 2 ? $west_orient : $east_orient}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     puts [format "%-44s %-4s at %.3f %.3f" [$inst getName] $orient $x $y]
