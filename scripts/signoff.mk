@@ -1,20 +1,34 @@
 # Sign-off of every level from a clean build
+#
+# The top's layout needs only the partition's views, so with make -j2 it is
+# built while the partition's sign-off runs. The two sign-off runs never
+# overlap: the top's waits for the partition's. SIGNOFF_ARGS passes options to
+# both runs, such as --record.
 
-.PHONY: signoff signoff-part signoff-top
+SIGNOFF_ARGS ?=
+
+.PHONY: signoff signoff-part signoff-part-layout signoff-top signoff-top-layout
 
 signoff: signoff-part signoff-top own-checks
 	@echo "signoff: both levels and the project's own checks have run"
 
-# Partition to GDS and views, then its sign-off
-signoff-part:
+# Partition to GDS and views
+signoff-part-layout:
 	@echo "== partition: layout to GDS and views"
 	$(MAKE) cdec_part cdec_part-gds cdec_part-abstract
-	@echo "== partition: sign-off"
-	signoff run signoff/cdec_part.toml
 
-# Top on the partition's views, then its sign-off
-signoff-top: signoff-part
+signoff-part: signoff-part-layout
+	@echo "== partition: sign-off"
+	signoff run signoff/cdec_part.toml $(SIGNOFF_ARGS)
+
+# Top to GDS on the partition's views
+signoff-top-layout: signoff-part-layout
 	@echo "== top: layout to GDS"
 	$(MAKE) bingata_cdec
+
+signoff-top: signoff-top-layout signoff-part
 	@echo "== top: sign-off"
-	signoff run signoff/bingata_cdec.toml
+	signoff run signoff/bingata_cdec.toml $(SIGNOFF_ARGS)
+
+# The own checks read both levels' final netlists
+own-checks: signoff-top-layout
