@@ -7,9 +7,9 @@
 
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff signoff-part signoff-part-layout signoff-top signoff-top-layout
+.PHONY: signoff signoff-part signoff-part-layout signoff-top signoff-top-layout signoff-own-checks
 
-signoff: signoff-part signoff-top own-checks
+signoff: signoff-part signoff-top signoff-own-checks
 	@echo "signoff: both levels and the project's own checks have run"
 
 # Partition to GDS and views
@@ -31,4 +31,5 @@ signoff-top: signoff-top-layout signoff-part
 	signoff run signoff/bingata_cdec.toml $(SIGNOFF_ARGS)
 
 # The own checks read both levels' final netlists
-own-checks: signoff-top-layout
+signoff-own-checks: signoff-top-layout
+	$(MAKE) own-checks
