@@ -111,6 +111,17 @@ in the last column says what the run decided.
      - 0
      - 3,370
      - p5_part_signoff.rst
+   * - P6
+     - 3a1654f
+     - cdec_part
+     - GDS, sign-off (PASS)
+     - +85.3 (sign-off)
+     - 0
+     - +6.6 (sign-off)
+     - 0
+     - 0
+     - 3,321
+     - p6_part_signoff.rst
    * - T3
      - 70f29a7
      - bingata_cdec

@@ -4,16 +4,16 @@ cdec_part,bench_return_gbps,57.61
 cdec_part,bench_tile_gap_cycles,0
 cdec_part,bench_window_end_ns,9601.56
 cdec_part,bench_window_start_ns,6185.5
-cdec_part,cell_area_um2,3369.77
+cdec_part,cell_area_um2,3321.4
 cdec_part,core_area_um2,8819.73
 cdec_part,die_area_um2,9238.47
 cdec_part,excepted_endpoints,12
 cdec_part,exceptions,6
-cdec_part,hold_slack_ns,0.003256
+cdec_part,hold_slack_ns,0.006622
 cdec_part,max_delays_ns,11.111
 cdec_part,period_ns,1.111
-cdec_part,power_mw,47.4389
-cdec_part,setup_slack_ns,0.068272
+cdec_part,power_mw,47.4153
+cdec_part,setup_slack_ns,0.08531
 cdec_part,synth_cells,16877
 cdec_part,timed_endpoints,32451
-cdec_part,wire_length_um,122640
+cdec_part,wire_length_um,122495
