@@ -22,10 +22,11 @@ ci-function:
 	@echo "== top: lock, design, bench, coverage, mutants"
 	signoff run signoff/bingata_cdec.toml --only lock,design,bench,coverage,mutants
 
-# Partition through global placement, its equivalence and floorplan checks
+# Partition through global placement, its equivalence, floorplan checks and grid drop
 ci-layout:
 	@echo "== partition flow through placement"
-	$(MAKE) cdec_part-place cdec_part-equiv cdec_part-check cdec_part-check-test cdec_part-abstract
+	$(MAKE) cdec_part-place cdec_part-equiv cdec_part-check cdec_part-check-test cdec_part-abstract \
+	  cdec_part-drop cdec_part-drop-test
 
 # Constraints of both levels before routing
 ci-early:

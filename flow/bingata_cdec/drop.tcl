@@ -89,6 +89,9 @@ dict for {net handle} $files {
 puts "drop bumps: $columns x $rows, [dict get $count VDD] VDD and [dict get $count VSS] VSS"
 
 flow::step "solve the grid"
+# The slow cells' library, read first, would set the supply to 0.63 V
+set_pdnsim_net_voltage -net VDD -voltage $supply
+set_pdnsim_net_voltage -net VSS -voltage 0.0
 # The worst drop is read from the pin voltages, against the supply
 set report [open $reports/drop.rpt w]
 puts $report [format "load %.1f mW at %.2f V, bumps %d x %d at %.0f um, %.0f um footprint" \

@@ -25,9 +25,9 @@ PART_LAYOUT := $(if $(wildcard $(PART_ECO_LIST)),eco,routed)
 .PHONY: cdec_part cdec_part-placed cdec_part-synth cdec_part-floorplan cdec_part-scan cdec_part-place \
   cdec_part-timing cdec_part-abstract cdec_part-image cdec_part-check cdec_part-check-test \
   cdec_part-equiv cdec_part-cts cdec_part-route cdec_part-eco cdec_part-finish cdec_part-final-timing \
-  cdec_part-gds cdec_part-views cdec_part-final-image
+  cdec_part-gds cdec_part-views cdec_part-final-image cdec_part-drop cdec_part-drop-test
 
-cdec_part: cdec_part-views cdec_part-final-timing cdec_part-final-image cdec_part-check
+cdec_part: cdec_part-drop cdec_part-views cdec_part-final-timing cdec_part-final-image cdec_part-check
 cdec_part-placed: cdec_part-timing cdec_part-image cdec_part-check
 cdec_part-synth: $(PART)/synth.v
 cdec_part-floorplan: $(PART)/floorplan.odb
@@ -45,6 +45,7 @@ cdec_part-final-timing: $(foreach mode,$(PART_MODES),$(PART)/reports/final_$(mod
 cdec_part-gds: $(PART)/final.gds
 cdec_part-views: cdec_part-abstract cdec_part-gds $(PART)/final.v $(PART)/final.sdc
 cdec_part-final-image: $(PART)/final.png
+cdec_part-drop: $(PART)/reports/drop.rpt
 
 # Synthesis
 $(PART)/synth.stamp: FORCE
@@ -65,6 +66,25 @@ $(PART)/floorplan.stamp: $(PART)/synth.v FORCE
 
 $(PART)/floorplan.odb: $(PART)/floorplan.stamp
 	@$(call run_layout,cdec_part,floorplan,floorplan)
+
+# Static drop of the grid alone, fed at the partition's M6 supply pins
+$(PART)/reports/drop.rpt: $(PART)/floorplan.odb flow/cdec_part/drop.tcl
+	@$(call run_layout,cdec_part,drop,drop)
+
+# The same run against a share below its figure, which must fail
+cdec_part-drop-test: $(PART)/tests/drop_caught
+
+$(PART)/tests/drop_caught: $(PART)/floorplan.odb flow/cdec_part/drop.tcl FORCE
+	@echo "== CDEC_PART grid drop against a share of 0.05%, which must fail"
+	@rm -f $@
+	@mkdir -p $(PART)/tests
+	@if $(call run_layout,cdec_part,drop,drop_test,FLOW_DROP_LIMIT=0.05 FLOW_DROP_REPORTS=$(PART)/tests) \
+	    > $(PART)/tests/drop.log 2>&1; then \
+	  cat $(PART)/tests/drop.log; echo "FAIL: a drop above its share passed"; exit 1; \
+	fi
+	@grep -m1 'FLOW-FAIL drop: .* above the partition' $(PART)/logs/drop_test.log
+	@echo "PASS: the drop above its share was caught"
+	@touch $@
 
 $(PART)/scan.stamp: $(PART)/floorplan.odb FORCE
 	@$(call stamp,$(PART)/floorplan.odb $(PART_SDC) $(PART_SETUP) flow/lib/scan.tcl flow/cdec_part/scan.tcl)
