@@ -123,3 +123,25 @@ flat_timing-test:
 	@$(call expect_failure,$(CHECKS)/flat_timing_test/check.log,^MISS func at slow: register paths,\
 	  $(FLAT_TIMING) --modes func --part-spef $(CHECKS)/flat_timing_test/part_slow.spef \
 	  $(CHECKS)/flat_timing_test/part_fast.spef --out $(CHECKS)/flat_timing_test)
+
+# DRC markers at the top that lie over the partitions' register files, which the
+# sign-off command reads as empty cells there. It reads the top's and the
+# partition's sign-off output, so it runs after both sign-off runs.
+NESTED_MARKERS = python3 scripts/nested_markers.py --rule M4.W.3 \
+  --top-def $(CHECK_TOP)/final.def --part-def $(CHECK_PART)/final.def --part-master cdec_part \
+  --macros fakeregfile_64x64 fakeregfile_128x64 --lef $(CHECK_LEFS) \
+  --part-report $(BUILD)/signoff/cdec_part/report.json --part-gds $(CHECK_PART)/final.gds
+
+.PHONY: nested_markers nested_markers-test
+
+nested_markers:
+	@echo "== top DRC markers over the partitions' register files"
+	@$(NESTED_MARKERS) --markers $(BUILD)/signoff/bingata_cdec/drc/violations.txt
+
+nested_markers-test:
+	@echo "== top DRC markers with one outside the partitions, which must fail"
+	@mkdir -p $(CHECKS)/nested_markers_test
+	@cat $(BUILD)/signoff/bingata_cdec/drc/violations.txt tests/cases/nested_markers_outside.txt \
+	  > $(CHECKS)/nested_markers_test/violations.txt
+	@$(call expect_failure,$(CHECKS)/nested_markers_test/check.log,^MISS .* markers lie over,\
+	  $(NESTED_MARKERS) --markers $(CHECKS)/nested_markers_test/violations.txt)

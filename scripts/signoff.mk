@@ -29,6 +29,8 @@ signoff-top-layout: signoff-part-layout
 signoff-top: signoff-top-layout signoff-part
 	@echo "== top: sign-off"
 	signoff run signoff/bingata_cdec.toml $(SIGNOFF_ARGS)
+	@echo "== top: the own check that stands in for the open DRC item"
+	$(MAKE) nested_markers nested_markers-test
 
 # The own checks read both levels' final netlists
 signoff-own-checks: signoff-top-layout
