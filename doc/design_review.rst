@@ -102,7 +102,7 @@ or check that does not exist yet.
      - high
      - The split is 2.0% top and 0.4% partition. M8 and M9 form a full mesh,
        and sign-off feeds each bump at its footprint.
-     - grid-only drop at the top's floorplan (run T1), sign-off IR of the partition (run P5, 0.414%, open) and of the top fed at the bumps (run T5, 1.48%)
+     - grid-only drop at the floorplan of the top (0.73%) and of the partition (0.13%), sign-off IR of the partition (run P6, 0.19%) and of the top fed at the bumps (run T6, 1.49%)
    * - DR-12
      - An idle top with its ready flop frozen high accepts a request that its
        stopped flops cannot capture. A dispatch to a partition gated at two

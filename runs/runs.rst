@@ -155,3 +155,14 @@ in the last column says what the run decided.
      - 0
      - 14,077
      - t5_top_logic.rst
+   * - T6
+     - 7775987
+     - bingata_cdec
+     - GDS, sign-off (OPEN: drc)
+     - +63.4 (sign-off)
+     - 0
+     - +8.9 (sign-off)
+     - 0
+     - 0
+     - 14,201
+     - t6_top_signoff.rst

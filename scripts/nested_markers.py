@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
-"""Markers of one DRC rule at the top, held to the register files inside the partitions.
-
-The sign-off command reads the partition's register files at the top as empty
-cells, so the partition's via pads over their M4 supply and pin bars stand
-alone there. This check stands in while that item is open: every marker of the
-named rule must lie over a register file inside a partition copy, and the
-partition's own sign-off, which fills the register files with their LEF pins,
-must have passed DRC on the same GDS file.
-"""
+"""Top DRC markers over the partitions' register files."""
 
 import argparse
 import hashlib

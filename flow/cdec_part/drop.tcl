@@ -1,10 +1,4 @@
 # cdec_part static drop of the grid at the floorplan
-#
-# The grid alone, before any cell is placed, with the specification's full-load
-# estimate for one partition: its register files at their own figures and about
-# 10 mW of cells. The cells are not placed yet, so their power is spread evenly
-# over the tap cells, which stand in every row at the tap interval. The feed
-# points are the partition's M6 supply pins, where the top's M7 straps land.
 
 source [file join [file dirname [info script]] setup.tcl]
 flow::open_stage drop [flow::env FLOW_BUILD]/floorplan.odb
@@ -19,6 +13,8 @@ set macro_power [dict create $line_buffer_master 0.0012 $tile_buffer_master 0.00
 # The partition's share of the static drop at full load; a test lowers it
 set limit_pct [flow::env FLOW_DROP_LIMIT 0.4]
 
+# The cells are not placed yet, so their estimated power is spread over the
+# tap cells, which stand in every row at the tap interval
 set block [ord::get_db_block]
 flow::step "set the loads"
 set taps {}
