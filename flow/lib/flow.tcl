@@ -412,8 +412,9 @@ proc flow::extract {stem} {
   }
 }
 
+# The file is named by process, since stages of one level run side by side
 proc flow::capture {args} {
-  set path [file join [flow::env FLOW_BUILD] .capture.txt]
+  set path [file join [flow::env FLOW_BUILD] .capture_[pid].txt]
   {*}$args > $path
   set handle [open $path]
   set text [read $handle]
