@@ -670,8 +670,12 @@ Fill enters at the south, where the four line-buffer macros stand in a row.
 The decode pipeline runs north from them, and the two tile-buffer macros stand
 at the north edge next to the return pins. The macros have their pins on one
 vertical edge on M4, so they are placed at the core edge in R0 or MY, keeping
-the M4 pins horizontal and facing the logic. The partition keeps a third of
-its M6 tracks free, in horizontal bands, and its abstract shows them as free.
+the M4 pins horizontal and facing the logic. The core's M5 straps stop at
+each macro's halo, so every macro is moved by at most half a strap pitch until
+the rows that its halo cuts end within 0.26 um of a strap pair on both sides.
+A row end 2 um from a strap put a clock buffer over the partition's drop share.
+The partition keeps a third of its M6 tracks free, in horizontal bands, and its
+abstract shows them as free.
 
 Power
 =====
