@@ -166,3 +166,14 @@ in the last column says what the run decided.
      - 0
      - 14,201
      - t6_top_signoff.rst
+   * - S2
+     - eb9d1ea
+     - both
+     - make signoff, clean checkout
+     - +85.3 / +63.4 (sign-off)
+     - 0
+     - +6.6 / +8.9 (sign-off)
+     - 0
+     - 0
+     - 3,321 / 14,201
+     - s2_make_signoff.rst
