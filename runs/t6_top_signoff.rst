@@ -63,8 +63,11 @@ P6). The own check ``nested_markers`` stands in: it holds every marker of the
 rule to a register-file footprint inside a partition copy, and the
 partition's sign-off report to the current partition GDS; on this run it
 passes (514 of 514 markers), and a marker outside the partitions fails it.
-The deck ran on 151 of the 754 windows, as the command samples them; the other
-windows were not checked in this run.
+The deck ran on 151 of the 754 windows, as the command samples them. Two more
+draws on the same layout (``--only drc --seed 2`` and ``--seed 3``) found 681
+and 719 markers of the same rule and no other, and ``nested_markers`` placed
+every one over a register file inside a partition copy. Windows that none of
+the three draws took were not checked.
 
 The top's latency report counts each partition's clock pin as a sink, which
 the tree reaches early by design: 263 ps at the pin plus the partition's own
