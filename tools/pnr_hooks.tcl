@@ -4,8 +4,22 @@ namespace eval pnr {}
 
 # Build the clock tree with a bound on skew
 # The tree builder otherwise spends skew on timing.
-proc pnr::clock_tree {max_skew} {
-  clock_tree_synthesis -max_skew $max_skew
+proc pnr::clock_tree {max_skew {buffers {}} {root_buffer {}}} {
+  set options [list -max_skew $max_skew]
+  if {[llength $buffers]} {
+    lappend options -buf_list $buffers
+  }
+  if {$root_buffer ne ""} {
+    lappend options -root_buf $root_buffer
+  }
+  clock_tree_synthesis {*}$options
+}
+
+# Leave out the repairs' buffering against crosstalk
+# Sign-off times without crosstalk, and at the top this buffering put about 15,000
+# repeaters on nets into and over the partitions (RSZ-9972).
+proc pnr::skip_noise_cures {} {
+  set_signoff_parts -noise_cures 0
 }
 
 # Count the router's violations afresh and write them to a report

@@ -17,8 +17,9 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* \
 PNR := laypnr -threads $(THREADS) -exit
 PNR_HOOKS := tools/pnr_hooks.tcl
 
-# Simulation
+# Simulation, and netlist runs with a file list, top, threads and plusargs
 SIM := poppy sim
+SIM_NETLIST := tools/sim_netlist.sh
 
 # Equivalence
 EQUIV := eqcheck
