@@ -17,5 +17,7 @@ all: cdec_part
 include flow/cdec_part/part.mk
 -include flow/bingata_cdec/top.mk
 -include scripts/checks.mk
+-include scripts/bist.mk
+-include scripts/handoff.mk
 -include scripts/ci.mk
 -include scripts/signoff.mk

@@ -14,10 +14,10 @@ CHECK_LEFS := $(TECH_LEF) $(CELL_LEFS) \
 .PHONY: own-checks own-checks-test scan_shift scan_shift-test four_state_reset four_state_reset-test \
   power_ratio power_ratio-test design_targets design_targets-test flat_timing flat_timing-test
 
-own-checks: scan_shift four_state_reset power_ratio design_targets flat_timing
+own-checks: scan_shift four_state_reset power_ratio design_targets flat_timing netlist_bist
 	@echo "own-checks: every check passed"
 
-own-checks-test: scan_shift-test four_state_reset-test power_ratio-test design_targets-test flat_timing-test
+own-checks-test: scan_shift-test four_state_reset-test power_ratio-test design_targets-test flat_timing-test netlist_bist-test
 	@echo "own-checks-test: every check failed on its bad input"
 
 # Expect a check to fail: $(call expect_failure,LOG,PATTERN,COMMAND)

@@ -7,9 +7,9 @@
 
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff signoff-part signoff-part-layout signoff-top signoff-top-layout signoff-own-checks
+.PHONY: signoff signoff-part signoff-part-layout signoff-top signoff-top-layout signoff-own-checks signoff-handoff
 
-signoff: signoff-part signoff-top signoff-own-checks
+signoff: signoff-part signoff-top signoff-own-checks signoff-handoff
 	@echo "signoff: both levels and the project's own checks have run"
 
 # Partition to GDS and views
@@ -34,4 +34,8 @@ signoff-top: signoff-top-layout signoff-part
 
 # The own checks read both levels' final netlists
 signoff-own-checks: signoff-top-layout
-	$(MAKE) own-checks
+	$(MAKE) own-checks own-checks-test
+
+# Hand-off views of both levels with their manifest
+signoff-handoff: signoff-top-layout
+	$(MAKE) handoff handoff-test

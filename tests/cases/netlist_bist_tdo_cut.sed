@@ -1,0 +1,2 @@
+# Leave tdo undriven by cutting the output of its driver
+s/\.Y(tdo)/.Y()/
