@@ -1,0 +1,2 @@
+# Cut a Liberty view short after its library header
+/^ *cell *(/,$d
