@@ -32,6 +32,7 @@ proc chains::swap {flop_pattern twin_map keep_patterns scan_enable} {
 
 # Return the port whose clock reaches a flop, through clock gates, buffers and inverters
 proc chains::clock_port {inst} {
+    set ::chains::stopped ""
     set net [[$inst findITerm CLK] getNet]
     for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
         set ports [$net getBTerms]
@@ -50,12 +51,14 @@ proc chains::clock_port {inst} {
         set master [[$driver getMaster] getName]
         if {[string match ICG* $master]} {
             set net [[$driver findITerm CLK] getNet]
-        } elseif {[string match BUF* $master] || [string match INV* $master]} {
+        } elseif {[string match BUF* $master] || [string match HB* $master] || [string match INV* $master] || [string match CKINV* $master]} {
             set net [[$driver findITerm A] getNet]
         } else {
+            set ::chains::stopped "[$driver getName] ($master)"
             return ""
         }
     }
+    set ::chains::stopped "[$net getName]"
     return ""
 }
 
@@ -135,4 +138,163 @@ proc chains::first_name {walk} {
 
 proc chains::last_name {walk} {
     expr {[llength $walk] ? [[lindex $walk end] getName] : "-"}
+}
+
+# Return the scan flops by the clock port that reaches them
+proc chains::scan_flops {cell_pattern} {
+    set flops [dict create clk {} cfg_clk {}]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match $cell_pattern [[$inst getMaster] getName]]} {
+            continue
+        }
+        set port [chains::clock_port $inst]
+        if {![dict exists $flops $port]} {
+            flow::fail "scan flop [$inst getName] is on no scanned clock, its clock path stops at $::chains::stopped"
+        }
+        dict lappend flops $port $inst
+    }
+    return $flops
+}
+
+# Return the partition pin of each core chain, lowest first
+# Chain 4p+c runs from scan_in[4p+c] through its top segment into u_part<p>/scan_in[c],
+# and the partition's own scan_out already drives scan_out[4p+c].
+proc chains::partition_targets {chains} {
+    set block [ord::get_db_block]
+    set targets {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set partition [$block findInst "u_part[expr {$chain / 4}]"]
+        if {$partition eq "NULL"} {
+            flow::fail "no partition for scan chain $chain"
+        }
+        set pin [$partition findITerm "scan_in\[[expr {$chain % 4}]\]"]
+        lappend targets [list $chain $pin {*}[chains::center $pin]]
+    }
+    lsort -integer -index 3 $targets
+}
+
+# Stitch every walk to its target and write the chain report
+proc chains::connect {targets walks keep_plain report} {
+    set block [ord::get_db_block]
+    set lines {}
+    foreach target $targets walk $walks {
+        lassign $target chain pin
+        set scan_in [$block findBTerm "scan_in\[$chain\]"]
+        set tail [chains::last_name $walk]
+        foreach pattern $keep_plain {
+            if {[string match $pattern $tail]} {
+                flow::fail "chain $chain ends its top segment on $tail"
+            }
+        }
+        chains::stitch $scan_in $walk $pin
+        if {[string match *dbITerm* $pin]} {
+            set clock clk
+            set through "[[$pin getInst] getName]/scan_in\[[expr {$chain % 4}]\]"
+        } else {
+            set clock cfg_clk
+            set through -
+        }
+        set line [format "%-5d %-7s %5d %-20s %-14s %s %s" $chain $clock [llength $walk] $through \
+            "scan_out\[$chain\]" [chains::first_name $walk] $tail]
+        lappend lines [list $chain $line]
+        puts "scan: $line"
+    }
+    set handle [open $report w]
+    puts $handle [format "%-5s %-7s %5s %-20s %-14s %s" chain clock flops through scan_out "first and last top flop"]
+    foreach item [lsort -integer -index 0 $lines] {
+        puts $handle [lindex $item 1]
+    }
+    close $handle
+}
+
+# Order the sinks of a clock tree depth first, nearest first at every branch
+# Flops that follow one another then share their clock path down to the last
+# branch, so a shift path between them sees no skew beyond that of one leaf net.
+proc chains::tree_order {net wanted} {
+    set ::chains::here [chains::center [lindex [$net getITerms] 0]]
+    set ::chains::walk {}
+    chains::visit $net $wanted 0
+    return $::chains::walk
+}
+
+proc chains::visit {net wanted depth} {
+    if {$depth > 64} {
+        flow::fail "clock tree under [$net getName] is deeper than 64 levels"
+    }
+    set items {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[dict exists $wanted [$inst getName]]} {
+            lappend items [list flop $inst {*}[chains::center $inst]]
+        } elseif {[string match BUF* $master] || [string match HB* $master] || [string match INV* $master] || [string match CKINV* $master] || [string match ICG* $master]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend items [list net [$output getNet] {*}[chains::center $inst]]
+                }
+            }
+        }
+    }
+    while {[llength $items]} {
+        lassign $::chains::here x y
+        set best 0
+        set best_distance Inf
+        set index 0
+        foreach item $items {
+            set distance [expr {abs([lindex $item 2] - $x) + abs([lindex $item 3] - $y)}]
+            if {$distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+            incr index
+        }
+        lassign [lindex $items $best] kind object item_x item_y
+        set items [lreplace $items $best $best]
+        set ::chains::here [list $item_x $item_y]
+        if {$kind eq "flop"} {
+            lappend ::chains::walk $object
+        } else {
+            chains::visit $object $wanted [expr {$depth + 1}]
+        }
+    }
+}
+
+# Remove buffers whose output no longer reaches anything
+# Names are gathered first, since dropping one net can remove the buffer chain behind it.
+proc chains::drop_unread_buffers {} {
+    set block [ord::get_db_block]
+    set names {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "SIGNAL" && [chains::unread_buffer_net $net]} {
+            lappend names [$net getName]
+        }
+    }
+    set count 0
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [chains::unread_buffer_net $net]} {
+            scan::drop_if_unread $net
+            incr count
+        }
+    }
+    return $count
+}
+
+proc chains::unread_buffer_net {net} {
+    if {[llength [$net getBTerms]]} {
+        return 0
+    }
+    set buffered 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            return 0
+        }
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set buffered 1
+        }
+    }
+    return $buffered
 }

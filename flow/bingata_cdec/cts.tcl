@@ -1,7 +1,10 @@
 # bingata_cdec clock tree
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. lib scan.tcl]
+source [file join [file dirname [info script]] chains.tcl]
 flow::open_stage cts [flow::env FLOW_BUILD]/placed.odb
+pnr::skip_noise_cures
 set build [flow::env FLOW_BUILD]
 set reports $build/reports
 set block [ord::get_db_block]
@@ -75,7 +78,7 @@ puts "clock: [expr {[llength $sram_clocks] / 2}] SRAM clock pins set aside"
 
 flow::step "build the clock tree"
 set_wire_rc -clock -layer $clock_wire_layer
-pnr::clock_tree $clock_max_skew
+pnr::clock_tree $clock_max_skew $clock_buffers $clock_root_buffer
 report_cts -out_file $reports/cts.rpt
 
 flow::step "hang the SRAMs on the register tree"
@@ -160,6 +163,75 @@ foreach {pin root} $sram_clocks {
 }
 global_connect
 detailed_placement
+
+flow::step "stitch the scan chains along the clock tree"
+# Each chain takes a run of flops in the tree's depth-first order, so most shift paths
+# join two flops on one leaf net and need no hold buffers. The location order of the
+# placement stage had most of them on different branches.
+set flops [chains::scan_flops $scan_cell_pattern]
+set core_flops [dict create]
+foreach inst [dict get $flops clk] {
+    dict set core_flops [$inst getName] 1
+}
+set order [chains::tree_order [[$block findBTerm clk] getNet] $core_flops]
+if {[llength $order] != [dict size $core_flops]} {
+    flow::fail "the clock tree reaches [llength $order] of [dict size $core_flops] scan flops on clk"
+}
+set targets [chains::partition_targets $scan_core_chains]
+set total [llength $order]
+set pieces {}
+for {set chain 0} {$chain < $scan_core_chains} {incr chain} {
+    set piece [lrange $order [expr {$chain * $total / $scan_core_chains}] [expr {($chain + 1) * $total / $scan_core_chains - 1}]]
+    set ys [lmap inst $piece {lindex [chains::center $inst] 1}]
+    set middle_y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
+    lappend pieces [list $middle_y $piece]
+}
+
+# Give the lowest piece to the lowest partition pin, and end each piece near its pin
+set walks {}
+foreach item [lsort -integer -index 0 $pieces] target $targets {
+    set piece [lindex $item 1]
+    lassign [lrange $target 2 3] pin_x pin_y
+    lassign [chains::center [lindex $piece 0]] first_x first_y
+    lassign [chains::center [lindex $piece end]] last_x last_y
+    if {abs($first_x - $pin_x) + abs($first_y - $pin_y) < abs($last_x - $pin_x) + abs($last_y - $pin_y)} {
+        set piece [lreverse $piece]
+    }
+    lappend walks $piece
+}
+
+set register_flops [dict create]
+foreach inst [dict get $flops cfg_clk] {
+    dict set register_flops [$inst getName] 1
+}
+set register_walk [chains::tree_order [[$block findBTerm cfg_clk] getNet] $register_flops]
+if {[llength $register_walk] != [dict size $register_flops]} {
+    flow::fail "the clock tree reaches [llength $register_walk] of [dict size $register_flops] scan flops on cfg_clk"
+}
+set register_out [$block findBTerm "scan_out\[$scan_core_chains\]"]
+lassign [chains::center $register_out] out_x out_y
+lassign [chains::center [lindex $register_walk 0]] first_x first_y
+lassign [chains::center [lindex $register_walk end]] last_x last_y
+if {abs($first_x - $out_x) + abs($first_y - $out_y) < abs($last_x - $out_x) + abs($last_y - $out_y)} {
+    set register_walk [lreverse $register_walk]
+}
+lappend walks $register_walk
+lappend targets [list $scan_core_chains $register_out]
+chains::connect $targets $walks $scan_keep_plain $reports/scan_chains.rpt
+puts "scan: [chains::drop_unread_buffers] buffers of the location order dropped"
+
+# Count the shift paths whose two flops share a leaf net
+set shared 0
+set hops 0
+foreach walk $walks {
+    foreach from [lrange $walk 0 end-1] to [lrange $walk 1 end] {
+        incr hops
+        if {[[$from findITerm CLK] getNet] eq [[$to findITerm CLK] getNet]} {
+            incr shared
+        }
+    }
+}
+puts "scan: $shared of $hops shift paths join two flops on one leaf net"
 estimate_parasitics -placement
 
 # Read the constraints again so that the port budgets count from the tree

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 set build [flow::env FLOW_BUILD]
 set ::clock_tree_built 1
 flow::open_stage eco $build/routed.odb
+pnr::skip_noise_cures
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
     read_spef -corner $corner $build/routed_$corner.spef

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] .. lib scan.tcl]
 source [file join [file dirname [info script]] chains.tcl]
 flow::open_stage place [flow::env FLOW_BUILD]/scan.odb
+pnr::skip_noise_cures
 set build [flow::env FLOW_BUILD]
 set reports $build/reports
 file mkdir $reports
@@ -15,68 +16,16 @@ global_placement -timing_driven -density $place_density
 
 flow::step "stitch the scan chains"
 set block [ord::get_db_block]
-set core_flops {}
-set register_flops {}
-foreach inst [$block getInsts] {
-    if {![string match $scan_cell_pattern [[$inst getMaster] getName]]} {
-        continue
-    }
-    switch [chains::clock_port $inst] {
-        clk { lappend core_flops $inst }
-        cfg_clk { lappend register_flops $inst }
-        default { flow::fail "scan flop [$inst getName] is on no scanned clock" }
-    }
-}
-
-# Give the lowest slice to the chain whose partition pin is lowest
-# Chain 4p+c runs from scan_in[4p+c] through its top segment into u_part<p>/scan_in[c],
-# and the partition's own scan_out already drives scan_out[4p+c].
-set targets {}
-for {set chain 0} {$chain < $scan_core_chains} {incr chain} {
-    set partition [$block findInst "u_part[expr {$chain / 4}]"]
-    if {$partition eq "NULL"} {
-        flow::fail "no partition for scan chain $chain"
-    }
-    set pin [$partition findITerm "scan_in\[[expr {$chain % 4}]\]"]
-    lappend targets [list $chain $pin {*}[chains::center $pin]]
-}
-set targets [lsort -integer -index 3 $targets]
-set walks [chains::order $core_flops $scan_core_chains $scan_bands [lmap target $targets {lrange $target 2 3}]]
+# Chains are stitched by location here, and again along the clock tree once it is built
+set flops [chains::scan_flops $scan_cell_pattern]
+set targets [chains::partition_targets $scan_core_chains]
+set walks [chains::order [dict get $flops clk] $scan_core_chains $scan_bands [lmap target $targets {lrange $target 2 3}]]
 
 set register_chain $scan_core_chains
 set register_out [$block findBTerm "scan_out\[$register_chain\]"]
-lappend walks {*}[chains::order $register_flops 1 $scan_bands [list [chains::center $register_out]]]
+lappend walks {*}[chains::order [dict get $flops cfg_clk] 1 $scan_bands [list [chains::center $register_out]]]
 lappend targets [list $register_chain $register_out]
-
-set chain_lines {}
-foreach target $targets walk $walks {
-    lassign $target chain pin
-    set scan_in [$block findBTerm "scan_in\[$chain\]"]
-    set tail [chains::last_name $walk]
-    foreach pattern $scan_keep_plain {
-        if {[string match $pattern $tail]} {
-            flow::fail "chain $chain ends its top segment on $tail"
-        }
-    }
-    chains::stitch $scan_in $walk $pin
-    if {$chain < $scan_core_chains} {
-        set clock clk
-        set through "u_part[expr {$chain / 4}]/scan_in\[[expr {$chain % 4}]\]"
-    } else {
-        set clock cfg_clk
-        set through -
-    }
-    set line [format "%-5d %-7s %5d %-20s %-14s %s %s" $chain $clock [llength $walk] $through \
-        "scan_out\[$chain\]" [chains::first_name $walk] $tail]
-    lappend chain_lines [list $chain $line]
-    puts "scan: $line"
-}
-set chain_report [open $reports/scan_chains.rpt w]
-puts $chain_report [format "%-5s %-7s %5s %-20s %-14s %s" chain clock flops through scan_out "first and last top flop"]
-foreach item [lsort -integer -index 0 $chain_lines] {
-    puts $chain_report [lindex $item 1]
-}
-close $chain_report
+chains::connect $targets $walks $scan_keep_plain $reports/scan_chains.rpt
 set lengths [lmap walk [lrange $walks 0 end-1] {llength $walk}]
 puts "scan: top segments on clk hold [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, cfg_clk chain [llength [lindex $walks end]]"
 
@@ -95,12 +44,11 @@ flow::step "detailed placement"
 detailed_placement
 check_placement
 
-flow::step "repair timing"
-# Setup is repaired at the slow corner and hold at the fast one, each with a small
-# margin for the gap between placement estimates and extraction.
+flow::step "repair setup"
+# Hold waits for the clock tree, since ideal clocks show neither its skew nor its
+# shared paths.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
 flow::open_stage route [flow::env FLOW_BUILD]/cts.odb
+pnr::skip_noise_cures
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $clock_wire_layer
 set build [flow::env FLOW_BUILD]

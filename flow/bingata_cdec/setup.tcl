@@ -69,6 +69,8 @@ set hold_margin 10
 # platform's average of 51 ohm/um.
 set clock_wire_layer M5
 set clock_max_skew 30
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_cell_patterns {BUF* INV*}
 set sram_clock_pin clk
 set sram_leaf_tries 12
