@@ -145,3 +145,17 @@ nested_markers-test:
 	  > $(CHECKS)/nested_markers_test/violations.txt
 	@$(call expect_failure,$(CHECKS)/nested_markers_test/check.log,^MISS .* markers lie over,\
 	  $(NESTED_MARKERS) --markers $(CHECKS)/nested_markers_test/violations.txt)
+
+# Cells added after synthesis by class, and hold buffers by path, for the run records
+RECORD_RUN ?= current
+ADDED_CELLS = python3 scripts/added_cells.py --lef $(CHECK_LEFS) --run $(RECORD_RUN)
+
+.PHONY: added-cells
+added-cells:
+	@echo "== cells added after synthesis, both levels"
+	@mkdir -p $(CHECKS)
+	@$(ADDED_CELLS) --top cdec_part --synth $(CHECK_PART)/synth.v --final $(CHECK_PART)/final.v \
+	  > $(CHECKS)/added_cells_cdec_part.rst
+	@$(ADDED_CELLS) --top bingata_cdec --synth $(CHECK_TOP)/synth.v --final $(CHECK_TOP)/final.v \
+	  > $(CHECKS)/added_cells_bingata_cdec.rst
+	@grep -A1 -E "hold buffers \(|^- cells added" $(CHECKS)/added_cells_*.rst
