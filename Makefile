@@ -19,5 +19,6 @@ include flow/cdec_part/part.mk
 -include scripts/checks.mk
 -include scripts/bist.mk
 -include scripts/handoff.mk
+-include scripts/timing.mk
 -include scripts/ci.mk
 -include scripts/signoff.mk

@@ -87,6 +87,9 @@ def main():
                 hold = worst_slack(os.path.join(reports, f"hold_registers_{corner}.rpt"))
                 check.figure(f"flat_{mode}_{corner}_register_setup_wns_ps", setup)
                 check.figure(f"flat_{mode}_{corner}_register_hold_wns_ps", hold)
+                for side in ("setup", "hold"):
+                    boundary = worst_slack(os.path.join(reports, f"{side}_boundary_{corner}.rpt"))
+                    check.figure(f"flat_{mode}_{corner}_boundary_{side}_wns_ps", boundary)
                 check.expect(setup >= 0 and hold >= 0,
                              f"{mode} at {corner}: register paths have setup {setup:.1f} ps "
                              f"and hold {hold:.1f} ps, neither below zero")

@@ -13,6 +13,7 @@ read_verilog $env(FLAT_PART_NETLIST)
 read_verilog $env(FLAT_TOP_NETLIST)
 link_design $env(FLAT_TOP)
 puts "flat: linked [llength [get_cells -hierarchical *]] cells"
+puts "flat: partitions $env(FLAT_PARTITIONS)"
 
 # Read the parasitics of each copy and of the top
 foreach corner {slow fast} {
@@ -32,13 +33,34 @@ set ::env(SIGNOFF_MODE) $env(FLAT_MODE)
 read_sdc $env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
+# Record the time unit of the reports
+set reports $env(FLAT_REPORTS)
+report_units > $reports/units.rpt
+
+# Split the register pins between the top and the partition copies
+set top_clock_pins {}
+set top_data_pins {}
+set part_clock_pins {}
+set part_data_pins {}
+foreach kind {clock data} {
+  foreach pin [all_registers -${kind}_pins] {
+    if {[lindex [split [get_full_name $pin] /] 0] in $env(FLAT_PARTITIONS)} {
+      lappend part_${kind}_pins $pin
+    } else {
+      lappend top_${kind}_pins $pin
+    }
+  }
+}
+puts "flat: [llength $part_data_pins] register inputs in the copies, [llength $top_data_pins] in the top"
+
 # Report slack by corner, over every endpoint and between registers alone
 # Port paths are measured against the mean clock arrival of all flat registers,
 # which is not the reference of the top's own port budgets, so the register
-# paths are reported apart.
-set reports $env(FLAT_REPORTS)
-set clock_pins [all_registers -clock_pins]
-set data_pins [all_registers -data_pins]
+# paths are reported apart. Twenty paths a group leave at least five distinct
+# ones after the four copies of a partition path.
+set format {-format full_clock_expanded -fields {slew cap fanout} -digits 2 -group_path_count 20}
+set clock_pins [concat $top_clock_pins $part_clock_pins]
+set data_pins [concat $top_data_pins $part_data_pins]
 foreach corner {slow fast} {
   puts [format "flat: %s %s setup_wns %.1f setup_tns %.1f hold_wns %.1f hold_tns %.1f" \
     $env(FLAT_MODE) $corner \
@@ -46,8 +68,14 @@ foreach corner {slow fast} {
     [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
   report_checks -path_delay max -corner $corner -group_path_count 5 > $reports/setup_$corner.rpt
   report_checks -path_delay min -corner $corner -group_path_count 5 > $reports/hold_$corner.rpt
-  report_checks -path_delay max -corner $corner -from $clock_pins -to $data_pins \
-    -group_path_count 5 > $reports/setup_registers_$corner.rpt
-  report_checks -path_delay min -corner $corner -from $clock_pins -to $data_pins \
-    -group_path_count 5 > $reports/hold_registers_$corner.rpt
+  foreach {delay check} {max setup min hold} {
+    report_checks -path_delay $delay -corner $corner -from $clock_pins -to $data_pins {*}$format \
+      > $reports/${check}_registers_$corner.rpt
+
+    # Paths across a partition's boundary, into the copies and out of them
+    report_checks -path_delay $delay -corner $corner -from $top_clock_pins -to $part_data_pins {*}$format \
+      > $reports/${check}_boundary_$corner.rpt
+    report_checks -path_delay $delay -corner $corner -from $part_clock_pins -to $top_data_pins {*}$format \
+      >> $reports/${check}_boundary_$corner.rpt
+  }
 }

@@ -7,9 +7,9 @@
 
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff signoff-part signoff-part-layout signoff-top signoff-top-layout signoff-own-checks signoff-handoff
+.PHONY: signoff signoff-part signoff-part-layout signoff-top signoff-top-layout signoff-own-checks signoff-handoff signoff-record
 
-signoff: signoff-part signoff-top signoff-own-checks signoff-handoff
+signoff: signoff-part signoff-top signoff-own-checks signoff-handoff signoff-record
 	@echo "signoff: both levels and the project's own checks have run"
 
 # Partition to GDS and views
@@ -39,3 +39,10 @@ signoff-own-checks: signoff-top-layout
 # Hand-off views of both levels with their manifest
 signoff-handoff: signoff-top-layout
 	$(MAKE) handoff handoff-test
+
+# Records of the run: added cells and timing excerpts of both levels
+RECORD_RUN ?= current
+
+signoff-record: signoff-part signoff-top signoff-own-checks
+	$(MAKE) added-cells timing_excerpts timing_excerpts-test RECORD_RUN=$(RECORD_RUN) \
+	  TIMING_PART_RUN=$(RECORD_RUN) TIMING_TOP_RUN=$(RECORD_RUN)
