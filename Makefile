@@ -18,6 +18,7 @@ include flow/cdec_part/part.mk
 -include flow/bingata_cdec/top.mk
 -include scripts/checks.mk
 -include scripts/bist.mk
+-include scripts/power.mk
 -include scripts/handoff.mk
 -include scripts/timing.mk
 -include scripts/ci.mk

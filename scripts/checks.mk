@@ -132,11 +132,29 @@ NESTED_MARKERS = python3 scripts/nested_markers.py --rule M4.W.3 \
   --macros fakeregfile_64x64 fakeregfile_128x64 --lef $(CHECK_LEFS) \
   --part-report $(BUILD)/signoff/cdec_part/report.json --part-gds $(CHECK_PART)/final.gds
 
-.PHONY: nested_markers nested_markers-test
+.PHONY: nested_markers nested_markers-test nested_markers-draws
 
 nested_markers:
 	@echo "== top DRC markers over the partitions' register files"
 	@$(NESTED_MARKERS) --markers $(BUILD)/signoff/bingata_cdec/drc/violations.txt
+
+# Two more draws of the DRC deck's windows on the same layout, each held to the same check
+DRC_SEEDS := 2 3
+
+nested_markers-draws:
+	@for seed in $(DRC_SEEDS); do \
+	  echo "== top DRC, draw $$seed of the deck's windows"; \
+	  signoff run signoff/bingata_cdec.toml --only drc --seed $$seed --out $(BUILD)/drc_seed$$seed \
+	    > $(BUILD)/drc_seed$$seed.log 2>&1 & \
+	done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for seed in $(DRC_SEEDS); do \
+	  tail -4 $(BUILD)/drc_seed$$seed.log; \
+	  test -s $(BUILD)/drc_seed$$seed/drc/violations.txt || \
+	    { echo "FAIL: draw $$seed wrote no marker list"; exit 1; }; \
+	  $(NESTED_MARKERS) --markers $(BUILD)/drc_seed$$seed/drc/violations.txt || exit 1; \
+	done; \
+	test $$status -eq 0 || { echo "FAIL: a DRC draw did not finish"; exit 1; }
 
 nested_markers-test:
 	@echo "== top DRC markers with one outside the partitions, which must fail"

@@ -7,6 +7,9 @@
 
 SIGNOFF_ARGS ?=
 
+# Name of the run in the records, maps and power table, such as S3
+RECORD_RUN ?= current
+
 .PHONY: signoff signoff-part signoff-part-layout signoff-top signoff-top-layout signoff-own-checks signoff-handoff signoff-record
 
 signoff: signoff-part signoff-top signoff-own-checks signoff-handoff signoff-record
@@ -27,22 +30,25 @@ signoff-top-layout: signoff-part-layout
 	$(MAKE) bingata_cdec
 
 signoff-top: signoff-top-layout signoff-part
+	@echo "== top: partition power from the partition's sign-off"
+	$(MAKE) macro_power macro_power-test
 	@echo "== top: sign-off"
 	signoff run signoff/bingata_cdec.toml $(SIGNOFF_ARGS)
 	@echo "== top: the own check that stands in for the open DRC item"
-	$(MAKE) nested_markers nested_markers-test
+	$(MAKE) nested_markers nested_markers-test nested_markers-draws
+	@echo "== top: drop of both levels together, and its maps"
+	$(MAKE) ir_drop ir_drop-test ir_maps POWER_RUN="$(RECORD_RUN)"
 
 # The own checks read both levels' final netlists
 signoff-own-checks: signoff-top-layout
 	$(MAKE) own-checks own-checks-test
+	$(MAKE) power_table power_table-test POWER_RUN="$(RECORD_RUN)"
 
 # Hand-off views of both levels with their manifest
 signoff-handoff: signoff-top-layout
-	$(MAKE) handoff handoff-test
+	$(MAKE) handoff handoff-test HANDOFF_RUN=$(RECORD_RUN)
 
 # Records of the run: added cells and timing excerpts of both levels
-RECORD_RUN ?= current
-
 signoff-record: signoff-part signoff-top signoff-own-checks
 	$(MAKE) added-cells timing_excerpts timing_excerpts-test RECORD_RUN=$(RECORD_RUN) \
 	  TIMING_PART_RUN=$(RECORD_RUN) TIMING_TOP_RUN=$(RECORD_RUN)

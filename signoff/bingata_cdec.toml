@@ -1,6 +1,6 @@
 # bingata_cdec, the top level
 
-include = ["signoff/bingata_cdec.limits.toml", "signoff/bingata_cdec_bumps.toml"]
+include = ["signoff/bingata_cdec.limits.toml", "signoff/bingata_cdec_bumps.toml", "signoff/bingata_cdec_macro_power.toml"]
 design = "design.json"
 
 [files]
@@ -186,13 +186,12 @@ reason = "bits 63 to 48 of a tile request are reserved and ignored, as the inter
 
 # Power
 # Each partition draws its cells' own full-load power from its sign-off run
-# (9.6 mW in run P5) plus the specification's 1.2 mW for each line-buffer
-# and 1.5 mW for each tile-buffer register file. Sign-off's default takes the
-# partition's whole run, 47.4 mW, which counts the register files twice:
-# their Liberty power (about 30 mW) and the specification's figures added on
-# top of it.
+# plus the specification's 1.2 mW for each line-buffer and 1.5 mW for each
+# tile-buffer register file, which make macro_power writes into the included
+# bingata_cdec_macro_power.toml. Sign-off's default takes the partition's
+# whole run, which counts the register files twice: their Liberty power
+# (about 30 mW) and the specification's figures added on top of it.
 [power]
 workload = "test=workload"
-macro_mw.cdec_part = 17.4
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
