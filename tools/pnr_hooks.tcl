@@ -32,6 +32,11 @@ proc pnr::route_violations {report} {
   return $count
 }
 
+# Mend the markers and rings of wire that a route leaves
+proc pnr::mend_routing {} {
+  finish_route
+}
+
 # Count opens, dead ends and loops in the routed metal
 proc pnr::wiring_faults {} {
   check_wiring
