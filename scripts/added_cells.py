@@ -169,6 +169,9 @@ def main():
                 break
         else:
             classes[name] = "unnamed"
+        # Hold repair also turns port buffers into delay cells
+        if classes[name] == "port" and master.startswith("HB"):
+            classes[name] = "hold_port"
         counts[classes[name]] += 1
 
     # Sizing: same name, other master; a flop's swap to its scan twin is not sizing
@@ -213,7 +216,7 @@ def main():
             else:
                 loads[net].append((name, pin))
 
-    buffer_like = {"hold", "slew", "setup", "port", "clock"}
+    buffer_like = {"hold", "hold_port", "slew", "setup", "port", "clock"}
 
     def is_added_buffer(name):
         return classes.get(name) in buffer_like and len(final[name][1]) == 2
@@ -273,7 +276,7 @@ def main():
     hold_paths = collections.Counter()
     hold_units = collections.Counter()
     for name, kind in classes.items():
-        if kind != "hold":
+        if kind not in ("hold", "hold_port"):
             continue
         ends = sinks(name)
         start_inst, start_pin = source(name)
@@ -312,7 +315,9 @@ def main():
     print()
     print("   * - class")
     print("     - cells")
-    for key, _, label in ADDED_CLASSES + [("unnamed", "", "other added cells")]:
+    extra = [("hold_port", "", "port buffers sized to delay cells by hold repair"),
+             ("unnamed", "", "other added cells")]
+    for key, _, label in ADDED_CLASSES[:1] + extra[:1] + ADDED_CLASSES[1:] + extra[1:]:
         print(f"   * - {label}")
         print(f"     - {counts[key]}")
     print()

@@ -273,11 +273,34 @@ if {abs($worst) > $macro_clock_offset} {
     flow::fail "a macro clock stands [format %.1f $worst] ps from the register mean"
 }
 
-flow::step "repair timing"
-# Setup is repaired at the slow corner and hold at the fast one
+flow::step "repair setup"
+# Hold is repaired once, on extracted wires after routing. Repaired here and after
+# global routing, on estimated wires, it padded about 800 paths 30 ps and more beyond
+# the margin (run T7).
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 flow::buffer_bare_ports $port_buffer_cell $bare_ports
+
+# Buffer the outputs that a partition pin drives alone
+# The shared step takes such a port as driven, and the scan outputs then reach the
+# partitions' pins with no buffer unless a repair happens to put one there (run T8).
+set partition_outputs {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [llength [$net getITerms]] != 1} {
+        continue
+    }
+    set driver [lindex [$net getITerms] 0]
+    if {[[[$driver getInst] getMaster] getName] eq $partition_master} {
+        lappend partition_outputs [$bterm getName]
+    }
+}
+set index 0
+foreach name $partition_outputs {
+    insert_buffer -buffer_cell $port_buffer_cell -load_pins [get_ports $name] \
+        -buffer_name port_buffer_part_$index -net_name port_net_part_$index
+    incr index
+}
+puts "check: [llength $partition_outputs] outputs driven by partition pins buffered: $partition_outputs"
 
 flow::step "detailed placement"
 detailed_placement

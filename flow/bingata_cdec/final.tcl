@@ -12,6 +12,10 @@ flow::step "extract parasitics"
 flow::extract $build/$design
 puts "view: wrote $build/${design}_slow.spef and $build/${design}_fast.spef"
 
+# Read the constraints again, so that port budgets count from the extracted clock tree
+flow::read_constraints [flow::env FLOW_SDC]
+set_propagated_clock [all_clocks]
+
 flow::step "write the final views"
 write_db $build/final.odb
 write_def $build/final.def

@@ -18,11 +18,11 @@ estimate_parasitics -global_routing
 flow::report_slack "after global route"
 
 flow::step "repair after global route"
+# Hold waits for the repair on extracted wires
 if {[flow::needs_repair]} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin $route_setup_margin
-    repair_timing -hold -hold_margin $hold_margin
     detailed_placement
     check_placement
     global_route -end_incremental
@@ -39,6 +39,12 @@ flow::step "detailed route"
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_iterations -verbose 1
 
 flow::step "repair on extracted wires"
+# Port budgets count from the registers' mean clock arrival at the time the constraints
+# are read, so they are read again on extracted wires. Read before, the inputs started
+# about 9 ps late at FF, and hold on them read 13.8 ps here and 4.6 ps at sign-off (run T7).
+flow::extract $build/detailed
+flow::read_constraints [flow::env FLOW_SDC]
+set_propagated_clock [all_clocks]
 pnr::repair_routed [flow::env PLATFORM_DIR]/rcx_patterns.rules $route_setup_margin $hold_margin $slew_margin
 flow::report_slack "after repair on extracted wires"
 
@@ -49,6 +55,14 @@ flow::check_supplies
 
 set violations [pnr::route_violations $reports/route_drc_final.rpt]
 set opens [pnr::wiring_faults]
+
+# Mend what the routes after the last repair left, such as a ring of wire on a clock net
+if {$violations || $opens} {
+    puts "route: mending $violations router violations and $opens wiring faults"
+    pnr::mend_routing
+    set violations [pnr::route_violations $reports/route_drc_final.rpt]
+    set opens [pnr::wiring_faults]
+}
 puts "route: $violations router violations, $opens wiring faults"
 
 # Keep a failed route under its own name for inspection
@@ -63,5 +77,7 @@ file delete $build/routed_failed.odb $build/routed_failed.def
 
 flow::step "time the routed top"
 flow::extract $build/routed
+flow::read_constraints [flow::env FLOW_SDC]
+set_propagated_clock [all_clocks]
 flow::check_constrained
 flow::report_figures route

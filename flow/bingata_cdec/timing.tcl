@@ -13,6 +13,10 @@ foreach corner {slow fast} {
     read_spef -corner $corner $build/$design\_$corner.spef
 }
 
+# Read the constraints again, so that port budgets count from the extracted clock tree
+flow::read_constraints [flow::env FLOW_SDC]
+set_propagated_clock [all_clocks]
+
 set summary [open $reports/timing_$mode.rpt w]
 puts $summary [format "%-6s %-6s %10s %12s %10s %12s" mode corner setup_wns setup_tns hold_wns hold_tns]
 foreach corner {slow fast} {
