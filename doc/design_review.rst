@@ -7,8 +7,9 @@ each fault below was shown by a concrete failing case and then fixed in the
 plan. DR-1 to DR-15 come from the first reading, DR-16 to DR-20 from a
 second reading of the fixed plan, and DR-21 to DR-27 from a reading of the
 specification after the line buffer, the return buffer and the register
-acknowledge had changed. A cover marked planned names a testbench run
-or check that does not exist yet.
+acknowledge had changed. Every testbench run named as a cover passed in the
+sign-off runs P6 (partition) and T6 (top) and again in run S2, and the own
+checks named here passed on the layouts of T6.
 
 .. list-table::
    :header-rows: 1
@@ -79,7 +80,10 @@ or check that does not exist yet.
        is untimed in shift and fails hold at FF.
      - medium
      - The ``cfg_clk`` flops have chain 16 to themselves.
-     - scan_shift; the crossings check of the partition's sign-off in shift mode (run P3), and of the top's (planned)
+     - scan_shift on run T6, which requires each chain to have exactly one
+       clock root and finds chain 16 alone on ``cfg_clk``. The sign-off
+       crossings check does not search shift mode at either level (its note
+       in runs P6 and T6), so it does not cover this case.
    * - DR-9
      - ``rst_n`` alone resets the core's register copies while software still
        reads back its values. Clear tiles return zeros and headers are fetched
@@ -110,7 +114,8 @@ or check that does not exist yet.
      - high
      - ``tile_req`` runs on the ungated clock, no transfer is presented to
        flops whose clock may be stopped, and each partition has one root gate.
-     - idle_wake
+     - idle_wake, which also times each wake against the figures of the
+       specification
    * - DR-13
      - The latency table counts the fill as 4 cycles and pixel 0 twice. In
        raster order the real total is 30 to 32 cycles.
@@ -130,9 +135,9 @@ or check that does not exist yet.
      - A decode context holds the fetch pointers, so with one context the next
        tile waits for a whole memory round trip, about 57 cycles.
      - medium
-     - Fetch runs per tile descriptor, apart from the contexts. With two
-       contexts no gap opens between tiles.
-     - latency
+     - Fetch runs per tile descriptor, apart from the contexts. With two or
+       more contexts no gap opens between tiles, and ``cdec_part`` has three.
+     - latency (a gap of 0 cycles in runs P6 and T6)
    * - DR-16
      - A clear header stays cached after the GPU draws over the tile, after a
        ``HEADER_BASE`` change and after memory BIST. Later requests return the
@@ -215,7 +220,7 @@ or check that does not exist yet.
        so 8 pixel credits keep the full rate, and each fill slice keeps only
        the upper half of the beat on its bus. The outline comes from the
        synthesis of that RTL.
-     - first synthesis and placement run
+     - runs S1 (50,780 cells) and T6 (44,131 cells, placed and signed off)
    * - DR-25
      - The idle budget of 15% of full-load power leaves about 3% for each idle
        partition and about 4% for the top's leakage, ungated tree and
@@ -223,7 +228,7 @@ or check that does not exist yet.
      - medium
      - The idle power is measured per level from the first netlist, and a
        miss is listed with its figure.
-     - power_ratio
+     - power_ratio on run T6 (idle 1.4%, one partition 32.4%)
    * - DR-26
      - After ``cfg_rst_n`` and then ``rst_n``, the core fetched the reset
        values while the specification promised the values last written.

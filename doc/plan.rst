@@ -209,7 +209,7 @@ Each top unit is one module, named ``cdec_`` followed by the unit name
 Partition
 ---------
 
-``cdec_part`` has one parameter, ``CONTEXTS``, which is 2.
+``cdec_part`` has one parameter, ``CONTEXTS``, which is 3.
 
 .. list-table::
    :header-rows: 1
@@ -218,7 +218,7 @@ Partition
    * - Unit
      - Function
    * - ``part_ctx``
-     - Two decode contexts. Each holds a tile's header fields, tag,
+     - Three decode contexts. Each holds a tile's header fields, tag,
        fragment-count section, prefix-sum state and window pointers.
    * - ``part_fetch``
      - Four tile descriptors, the sector requests, and one valid bit per
@@ -296,8 +296,10 @@ starts as soon as its first sector is in the buffer.
        return credits
 
 The left-neighbor loop (predict, then add the residual) closes in one cycle.
-With two contexts the next tile's front end works while the current tile's
-last pixels decode, so no gap opens between tiles.
+With more than one context the next tile's front end works while the current
+tile's last pixels decode, so no gap opens between tiles. With the three
+contexts of ``cdec_part`` the latency run measures a gap of 0 cycles (runs P6
+and T6).
 
 Clocks, resets and modes
 ========================
@@ -738,6 +740,113 @@ root gate on each unit, including the per-partition slices of ``mem_ret`` and
 enable comes straight from a flop next to the gate, because the gate sees the
 clock ahead of the tree and the enable path is short by the insertion delay.
 
+The enable flop takes its unit's request at every edge of the ungated clock,
+so a gate closes one cycle after its unit goes idle. It passes the first edge
+after the request falls and stops every later edge until the request rises
+again. While the synchronized ``rst_n`` is asserted every enable flop is set.
+Otherwise the request is high in each cycle in which one of the conditions
+below holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Gate
+     - Request
+   * - ``meta_cache``
+     - A request waits in ``tile_req``, a lookup, fill or sweep is in progress
+       or pending, a miss entry is open, a result waits, or a BIST run is
+       active
+   * - ``dispatch``
+     - A compressed or raw result waits, a partition port register holds a
+       dispatch, a credit pulse is in flight, or a partition has not returned
+       all of its dispatch credits
+   * - ``clear_expand``
+     - A clear result waits, or beats of a clear tile are being sent
+   * - ``mem_req``
+     - A sector request or credit pulse is in a port register or a queue, the
+       skid buffer or the output register holds a request, a request was
+       offered in the previous cycle, a header miss waits, or any partition
+       holds a tile (dispatched, and its quad 15 not yet granted)
+   * - ``mem_ret``
+     - A beat is in the input register or the FIFO, credits are owed or a
+       credit is being sent, the initial credits are due, a memory request is
+       outstanding, or a request is at ``mem_req`` or was offered in the
+       previous cycle
+   * - Fill slice of partition p
+     - A beat for partition p is in the input register, the FIFO or the
+       slice, or the slice is sending a half on the fill bus
+   * - ``ret_merge``
+     - The output register or the skid buffer holds a beat, the last beat of
+       a tile was offered in the previous cycle, a complete quad or a clear
+       beat waits, or the last pixel of a quad is arriving
+   * - Pixel slice of partition p
+     - Pixels or quads of partition p are held, return credits are owed or
+       being sent, or partition p holds a tile
+   * - ``mbist``
+     - A BIST run, its start or its invalidation sweep is pending or in
+       progress
+   * - Partition (``part_clock``)
+     - A unit of the partition is busy, a port register holds a transfer, or
+       ``disp_valid``, ``preq_credit``, ``ret_credit`` or ``mbist_start`` is
+       high at the pins
+
+A unit whose gate is closed takes an arriving input one cycle later than an
+open unit would, because its enable must see the request first. At the top
+the enable (``clock_on``) also qualifies each unit's ready and issue signals,
+so a unit acts only at edges that its gate passes. The partition captures a
+dispatch in its always-on flops, and its enable opens the gate for the edge
+that moves the dispatch into ``part_fetch``. The busy signal of ``part_fetch``
+reaches the enable only at that edge, so the next edge is stopped, and the
+first sector request leaves one cycle later than from an open partition.
+
+A single request into an idle block shows these costs at the ports. The
+figures below count ``clk`` cycles between the edges at which the two
+transfers take place, with ``mem_req_ready`` and ``tile_ret_ready`` held
+high. They hold for a request
+that transfers after the last return beat of every earlier tile while no
+memory request is outstanding, because every gate on its path has closed by
+the time the request reaches it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 28 10 28
+
+   * - From
+     - To
+     - Cycles
+     - Wake included
+   * - Tile request whose header misses
+     - Header fetch at ``mem_req``
+     - 8
+     - ``meta_cache`` 1, ``mem_req`` 1
+   * - Tile request whose header hits, compressed or raw tile
+     - First sector request at ``mem_req``
+     - 15
+     - ``meta_cache`` 1, ``dispatch`` 1, partition 1
+   * - Header beat at ``mem_ret``, compressed or raw tile
+     - First sector request at ``mem_req``
+     - 15
+     - ``dispatch`` 1, partition 1
+   * - Tile request whose header hits, clear tile
+     - First beat at ``tile_ret``
+     - 10
+     - ``meta_cache`` 1, ``clear_expand`` 1, ``ret_merge`` 1
+   * - Header beat at ``mem_ret``, clear tile
+     - First beat at ``tile_ret``
+     - 10
+     - ``clear_expand`` 1, ``ret_merge`` 1
+
+A gate of ``meta_cache``, ``dispatch``, ``clear_expand``, ``mem_req``,
+``ret_merge`` or a partition that stays open after its unit is idle shortens
+one of these figures by a cycle. The idle_wake and idle_power runs time every
+such request against them, so the bench fails on one of these gates that
+closes later than stated here. The gates of ``mem_ret`` and of the fill and
+pixel slices open ahead of their work, so a wake costs no cycle at the ports,
+and the ``mbist`` gate is seen only through the TAP. The bench cannot see
+whether these four kinds of gate close. An open gate costs only idle power,
+which the power ratio check measures.
+
 A transfer is never presented to flops whose clock may be stopped. Either the
 capture register is always on, or the receiver's ready comes from an always-on
 flop and rises only once its gate is open. The ``mem_ret`` slices stay open
@@ -821,8 +930,9 @@ reference model's expected tiles. You select a run with the plusarg
      - ``cfg_rst_n`` alone in mid-traffic and ``trst_n`` alone, each followed
        by an access in the first cycle after release.
    * - idle_wake
-     - Single requests after long idle spells, to an idle top and to idle
-       partitions.
+     - Single requests after long idle spells, to an idle top and to each
+       idle partition, each timed against the wake figures under Clock
+       gating.
    * - mbist_tap
      - IDCODE read through the TAP, and a BIST run started and its status
        read.
@@ -830,11 +940,64 @@ reference model's expected tiles. You select a run with the plusarg
      - ``PART_ENABLE`` = 0001 with maximum-width tiles, for the one-partition
        power ratio.
    * - idle_power
-     - The block idle after configuration, for the idle power ratio.
+     - The block idle after configuration, for the idle power ratio. After
+       the window a header hit, and a miss after ``INVALIDATE``, are timed
+       against the wake figures.
 
 The bench also asserts that no handshake completes while its domain is in
 reset, that no control output is unknown after reset, and the protocol rules
 of the interface specification.
+
+Mutants that change no output
+-----------------------------
+
+Four mutants of the sign-off command's default draw survive the bench
+(runs P6, T6 and S2). None of them changes an output under any input sequence
+that the interface allows, but the command's proof did not decide them, so
+they stay counted as survivors. The reasons follow from the RTL, and no run of
+the bench is meant to catch them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 33 55
+
+   * - Mutant
+     - Change
+     - Why no output changes
+   * - 7, partition
+     - ``u_expand.pixel_index`` loads ``fragment_index`` in every cycle
+       instead of only when ``fragment_valid`` is high
+     - ``pixel_index`` goes only to the write address of the tile-buffer
+       register files. A register file uses that address only while its
+       ``macro_write`` is high, which in function mode is ``pixel_valid``.
+       ``pixel_valid`` is high only after an edge at which ``fragment_valid``
+       was high, and at that edge both designs load the same value. In BIST
+       mode the address is ``bist_address``.
+   * - 97, partition
+     - ``u_mbist.tile_write`` stays high in the last March element (up r0)
+     - The extra writes store ``bist_data``, which is 0 in that element, into
+       tile-buffer words that the element before (down r1 w0) left at 0. The
+       contents, the data read back and the fail flags are unchanged.
+   * - 105, partition
+     - ``u_extract.coarse_valid`` loses its synchronous reset
+     - ``coarse_valid`` takes ``select_valid``, which keeps its reset. Reset
+       opens the partition's gate from its second edge, so ``select_valid``
+       is 0 from the second edge of the synchronized reset and
+       ``coarse_valid`` from the third. ``rst_n`` is low for at least 8
+       cycles, so both designs leave reset in the same state. Inside reset
+       ``coarse_valid`` reaches only ``field_valid``, which is held in reset,
+       the gate enable, which reset already sets, and data registers that are
+       read only while ``field_valid`` is high.
+   * - 107, top
+     - The function-mode write enable of line-buffer register file 1 in
+       ``u_part2`` is stuck high
+     - The register file rewrites the row named by ``fill_slot_q`` and
+       ``fill_half_q`` with ``fill_data_q`` in every cycle, which is the last
+       fill it took, so the row already holds that data. Between fills only
+       a BIST run writes the line buffer, and the interface allows a run only
+       in an idle block with no memory return outstanding. No sector is valid
+       after the run, and decoding reads a row only once a new fill of its
+       sector has landed, which writes the row again.
 
 The project's own checks cover what the sign-off command does not measure:
 
