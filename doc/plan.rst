@@ -601,6 +601,40 @@ per partition, the output register and its skid buffer) about 5,200. The
 top's synthesized netlist must stay under 48,000 cells, 1.5 times the
 32,000 of its limits, which it does.
 
+Layout adds cells for the clock trees, hold and setup repair and port
+buffers. The table gives the final layouts of the closing run (``make
+added-cells`` counts them by class from the final netlists).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 48
+
+   * - Level
+     - After synthesis
+     - Final layout
+     - Added by layout
+   * - ``cdec_part``
+     - 16,877
+     - 20,006
+     - 1,707 hold, 363 clock tree, 832 setup repair, 416 other
+   * - ``bingata_cdec``
+     - 44,131
+     - 55,604
+     - 4,207 hold, 1,811 clock tree, 7,249 setup repair, 304 other
+   * - Block, four partitions and the top
+     - 111,639
+     - 135,628
+     -
+
+The block is larger than the 104,000 cells of the plan (four partitions of
+22,000 and a top of 16,000) because the top holds the return storage
+described above. Most of the top's hold cells pad paths that cross from one
+clock tree to another: inputs into the memory return register, outputs, and
+the partitions' return pins. These share only the root of the top's tree, so
+the derates on the rest of both clock paths must be covered by delay. The
+top's scan chains follow the leaves of its clock tree, which keeps the shift
+paths free of hold cells.
+
 The die follows from the partition array and three bands of top logic around
 it:
 

@@ -177,3 +177,36 @@ in the last column says what the run decided.
      - 0
      - 3,321 / 14,201
      - s2_make_signoff.rst
+   * - T7
+     - f7dae7d
+     - bingata_cdec
+     - GDS, sign-off in parts
+     - +117.0 (sign-off)
+     - 0
+     - +4.6 (sign-off)
+     - 0
+     - 0
+     - 11,891
+     - t9_top_hold.rst
+   * - T8
+     - 3becc69 (before the port buffers)
+     - bingata_cdec
+     - GDS, sign-off in parts
+     - +120.6 (sign-off)
+     - 0
+     - +9.9 (sign-off)
+     - 0
+     - 0
+     - 11,794
+     - t9_top_hold.rst
+   * - T9
+     - 3becc69
+     - bingata_cdec
+     - GDS, sign-off in parts
+     - +121.6 (sign-off)
+     - 0
+     - +11.9 (sign-off)
+     - 0
+     - 0
+     - 11,805
+     - t9_top_hold.rst
