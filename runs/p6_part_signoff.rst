@@ -56,7 +56,9 @@ Excerpts of the log and of the items in its report::
 
 The hot spot of P5 is gone: the worst drop now sits on a line-buffer macro's
 own supply bars, not on a row end. Hold inside the partition is +6.6 ps, which
-covers the 4 to 6 ps by which flat timing across the hierarchy has read hold
-inside a block worse than the block alone (the flow repairs hold to 6 ps).
+was meant to cover the 4 to 6 ps by which flat timing across the hierarchy has
+read hold inside a block worse than the block alone on other designs (the flow
+repairs hold to 6 ps). The later record "T6: hold inside the partitions, flat and alone"
+compared the paths one by one and found no such gap on this design.
 The DRC deck ran on 36 of 96 windows, as the command samples them; the other
 windows were not checked in this run.

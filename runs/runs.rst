@@ -210,3 +210,14 @@ in the last column says what the run decided.
      - 0
      - 11,805
      - t9_top_hold.rst
+   * - S3
+     - 28e0f3d
+     - both
+     - make signoff, clean checkout (release 1.0)
+     - +85.3 / +121.6 (sign-off)
+     - 0
+     - +6.6 / +11.9 (sign-off)
+     - 0
+     - 0
+     - 3,321 / 11,805
+     - s3_release.rst
