@@ -8,8 +8,8 @@ plan. DR-1 to DR-15 come from the first reading, DR-16 to DR-20 from a
 second reading of the fixed plan, and DR-21 to DR-27 from a reading of the
 specification after the line buffer, the return buffer and the register
 acknowledge had changed. Every testbench run named as a cover passed in the
-sign-off runs P6 (partition) and T6 (top) and again in run S2, and the own
-checks named here passed on the layouts of T6.
+sign-off runs of both levels in run S3, the release run, and the own checks
+named here passed on its layouts.
 
 .. list-table::
    :header-rows: 1
@@ -80,10 +80,10 @@ checks named here passed on the layouts of T6.
        is untimed in shift and fails hold at FF.
      - medium
      - The ``cfg_clk`` flops have chain 16 to themselves.
-     - scan_shift on run T6, which requires each chain to have exactly one
+     - scan_shift on run S3, which requires each chain to have exactly one
        clock root and finds chain 16 alone on ``cfg_clk``. The sign-off
        crossings check does not search shift mode at either level (its note
-       in runs P6 and T6), so it does not cover this case.
+       in run S3), so it does not cover this case.
    * - DR-9
      - ``rst_n`` alone resets the core's register copies while software still
        reads back its values. Clear tiles return zeros and headers are fetched
@@ -106,7 +106,7 @@ checks named here passed on the layouts of T6.
      - high
      - The split is 2.0% top and 0.4% partition. M8 and M9 form a full mesh,
        and sign-off feeds each bump at its footprint.
-     - grid-only drop at the floorplan of the top (0.73%) and of the partition (0.13%), sign-off IR of the partition (run P6, 0.19%) and of the top fed at the bumps (run T6, 1.49%)
+     - grid-only drop at the floorplan of the top (0.73%) and of the partition (0.13%), sign-off IR of the partition (run S3, 0.19%) and of the top fed at the bumps (run S3, 1.48%)
    * - DR-12
      - An idle top with its ready flop frozen high accepts a request that its
        stopped flops cannot capture. A dispatch to a partition gated at two
@@ -137,7 +137,7 @@ checks named here passed on the layouts of T6.
      - medium
      - Fetch runs per tile descriptor, apart from the contexts. With two or
        more contexts no gap opens between tiles, and ``cdec_part`` has three.
-     - latency (a gap of 0 cycles in runs P6 and T6)
+     - latency (a gap of 0 cycles in run S3)
    * - DR-16
      - A clear header stays cached after the GPU draws over the tile, after a
        ``HEADER_BASE`` change and after memory BIST. Later requests return the
@@ -228,7 +228,7 @@ checks named here passed on the layouts of T6.
      - medium
      - The idle power is measured per level from the first netlist, and a
        miss is listed with its figure.
-     - power_ratio on run T6 (idle 1.4%, one partition 32.4%)
+     - power_ratio on run S3 (idle 2.0%, one partition 32.7%)
    * - DR-26
      - After ``cfg_rst_n`` and then ``rst_n``, the core fetched the reset
        values while the specification promised the values last written.

@@ -298,8 +298,8 @@ starts as soon as its first sector is in the buffer.
 The left-neighbor loop (predict, then add the residual) closes in one cycle.
 With more than one context the next tile's front end works while the current
 tile's last pixels decode, so no gap opens between tiles. With the three
-contexts of ``cdec_part`` the latency run measures a gap of 0 cycles (runs P6
-and T6).
+contexts of ``cdec_part`` the latency run measures a gap of 0 cycles (run
+S3).
 
 Clocks, resets and modes
 ========================
@@ -751,6 +751,12 @@ For IR each SRAM adds 1.2 mW (64x64), 1.5 mW (128x64), 3.0 mW (256x128) and
 each partition's measured full-load power, cells and SRAMs together, as
 ``cdec_part`` macro power at its M6 supply pins. The run fails if that figure
 is missing, because without it the top would pass with most of its load absent.
+``make macro_power`` writes the figure from the partition's latest sign-off
+report, as its cells' full-load power plus 7.8 mW for its register files
+(17.366 mW in run S3), and refuses a report that did not judge the current
+partition GDS. The own check ``ir_drop`` adds the top's drop at each partition
+copy to the partition's own worst drop, scales the sum to 1.25 times full load
+and holds each rail to 3%. Run S3 gives 2.08% on VDD and 1.59% on VSS.
 
 .. list-table::
    :header-rows: 1
@@ -764,6 +770,10 @@ is missing, because without it the top would pass with most of its load absent.
      - about 21 mW
    * - Block
      - about 93 mW, 1.4 W/mm2
+
+The top's sign-off in run S3 measures 114.5 mW at TT on the workload, of which
+85.3 mW is in the SRAMs and partition copies, and the power table gives each
+level's share on the three workloads.
 
 Clock gating
 ------------
@@ -986,7 +996,7 @@ Mutants that change no output
 -----------------------------
 
 Four mutants of the sign-off command's default draw survive the bench
-(runs P6, T6 and S2). None of them changes an output under any input sequence
+(run S3). None of them changes an output under any input sequence
 that the interface allows, but the command's proof did not decide them, so
 they stay counted as survivors. The reasons follow from the RTL, and no run of
 the bench is meant to catch them.
