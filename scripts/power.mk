@@ -10,6 +10,9 @@ POWER_WORKLOAD := test=workload
 # Runs that built the layouts, named in the maps and the power table (such as T6 and P6)
 POWER_RUN ?=
 
+# The committed table is written only when a run is recorded
+POWER_DOC ?= $(CHECKS)/power_table/power_table.rst
+
 .PHONY: macro_power macro_power-test ir_drop ir_drop-test ir_maps power_table power_table-test
 
 # Partition power that the top's drop run draws at each copy
@@ -67,7 +70,7 @@ POWER_TABLE = PNR="$(PNR)" python3 scripts/power_table.py \
 
 power_table:
 	@echo "== power table of the three workloads"
-	@$(POWER_TABLE) --out $(CHECKS)/power_table --doc doc/power_table.rst
+	@$(POWER_TABLE) --out $(CHECKS)/power_table --doc $(POWER_DOC)
 
 power_table-test:
 	@echo "== power table with the return stalled in the full-load window, which must fail"

@@ -7,8 +7,11 @@
 
 SIGNOFF_ARGS ?=
 
-# Name of the run in the records, maps and power table, such as S3
-RECORD_RUN ?= current
+# Name of a recorded run, such as S3
+# Without it the records carry the name "current" and stay in the build folder,
+# so that a run leaves the checkout as it was.
+RECORD_RUN ?=
+RUN_NAME := $(or $(RECORD_RUN),current)
 
 .PHONY: signoff signoff-part signoff-part-layout signoff-top signoff-top-layout signoff-own-checks signoff-handoff signoff-record
 
@@ -37,18 +40,19 @@ signoff-top: signoff-top-layout signoff-part
 	@echo "== top: the own check that stands in for the open DRC item"
 	$(MAKE) nested_markers nested_markers-test nested_markers-draws
 	@echo "== top: drop of both levels together, and its maps"
-	$(MAKE) ir_drop ir_drop-test ir_maps POWER_RUN="$(RECORD_RUN)"
+	$(MAKE) ir_drop ir_drop-test ir_maps POWER_RUN="$(RUN_NAME)"
 
 # The own checks read both levels' final netlists
 signoff-own-checks: signoff-top-layout
 	$(MAKE) own-checks own-checks-test
-	$(MAKE) power_table power_table-test POWER_RUN="$(RECORD_RUN)"
+	$(MAKE) power_table power_table-test POWER_RUN="$(RUN_NAME)" \
+	  $(if $(RECORD_RUN),POWER_DOC=doc/power_table.rst)
 
 # Hand-off views of both levels with their manifest
 signoff-handoff: signoff-top-layout
-	$(MAKE) handoff handoff-test HANDOFF_RUN=$(RECORD_RUN)
+	$(MAKE) handoff handoff-test HANDOFF_RUN=$(RUN_NAME)
 
 # Records of the run: added cells and timing excerpts of both levels
 signoff-record: signoff-part signoff-top signoff-own-checks
-	$(MAKE) added-cells timing_excerpts timing_excerpts-test RECORD_RUN=$(RECORD_RUN) \
-	  TIMING_PART_RUN=$(RECORD_RUN) TIMING_TOP_RUN=$(RECORD_RUN)
+	$(MAKE) added-cells timing_excerpts timing_excerpts-test RECORD_RUN=$(RUN_NAME) \
+	  TIMING_PART_RUN=$(RUN_NAME) TIMING_TOP_RUN=$(RUN_NAME)
