@@ -3,9 +3,13 @@
 namespace eval pnr {}
 
 # Build the clock tree with a bound on skew
-# The tree builder otherwise spends skew on timing.
-proc pnr::clock_tree {max_skew {buffers {}} {root_buffer {}}} {
+# The tree builder otherwise spends skew on timing. With pin_latencies set, a latency
+# set on a clock pin is built as skew against the rest of the tree and then removed.
+proc pnr::clock_tree {max_skew {buffers {}} {root_buffer {}} {pin_latencies 0}} {
   set options [list -max_skew $max_skew]
+  if {$pin_latencies} {
+    lappend options -latency_as_skew
+  }
   if {[llength $buffers]} {
     lappend options -buf_list $buffers
   }
@@ -42,9 +46,27 @@ proc pnr::wiring_faults {} {
   check_wiring
 }
 
+# Return the faults that the wiring check lists, each as its kind and net
+proc pnr::wiring_fault_list {} {
+  set faults {}
+  foreach {line kind net} [regexp -all -inline -line {^(\S+) (\S+) M\d+ \(} [flow::capture check_wiring]] {
+    lappend faults [list $kind $net]
+  }
+  return $faults
+}
+
 # Repair timing and limits on extracted wires, then route and extract again
-proc pnr::repair_routed {rules setup_margin hold_margin slew_margin} {
-  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+# Given hold_setup_margin, hold is padded only at ends that miss its margin, and the
+# padding must leave that much setup slack. By default the repair goes on padding ends
+# that already meet the margin: on run S3's routed top, 1,724 of 3,656 delay cells came
+# after the margin was met. Without the setup bound, a delay cell on an adder's register
+# input left 49 ps of setup at SS.
+proc pnr::repair_routed {rules setup_margin hold_margin slew_margin {hold_setup_margin ""}} {
+  set options [list -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $rules] \
-    -design_args [list -slew_margin $slew_margin -cap_margin $slew_margin]
+    -design_args [list -slew_margin $slew_margin -cap_margin $slew_margin]]
+  if {$hold_setup_margin ne ""} {
+    lappend options -hold_args [list -hold_missed_only -setup_margin $hold_setup_margin]
+  }
+  repair_routed_timing {*}$options
 }
