@@ -24,11 +24,13 @@ sdc = ["constraints/cdec_part/cdec_part.sdc"]
 # Boundary budgets
 # Every port has a register on both sides of the boundary, so the top's
 # register and repeaters take 55% of the period ahead of an input and 50%
-# after an output.
+# after an output. An input holds for 10 ps, since at FF the top's register
+# and its wire to the pin take at least 47.1 ps (run S3) and the partition's
+# flops stand 35 ps behind the top's registers.
 [[timing.port]]
 name = "*"
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.611]
+input_ns = [0.010, 0.611]
 output_ns = [0.0, 0.555]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
@@ -36,7 +38,7 @@ load_ff = 10
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 5.5]
+input_ns = [0.010, 5.5]
 output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10

@@ -73,9 +73,17 @@ set outside [at_mean_arrival clk]
 set input_budget [expr {round(0.55 * $period)}]
 set output_budget [expr {round(0.50 * $period)}]
 
+# A register of the top drives every data input. At FF its clock-to-output and
+# the wire to the pin take at least 47.1 ps (run S3), and the top clocks the
+# partition's flops 35 ps behind its own registers, so the data changes at
+# least 12 ps after the reference edge. An input holds for 10 ps. The top's
+# sign-off, through the partition's timing view, and flat timing check the
+# same paths, and the top pads any launch that comes earlier.
+set input_hold 10
+
 # Dispatch (west)
 set_input_delay {*}$outside -max $input_budget $disp_inputs
-set_input_delay {*}$outside -min 0 $disp_inputs
+set_input_delay {*}$outside -min $input_hold $disp_inputs
 set_output_delay {*}$outside -max $output_budget [get_ports disp_credit]
 set_output_delay {*}$outside -min 0 [get_ports disp_credit]
 
@@ -83,17 +91,17 @@ set_output_delay {*}$outside -min 0 [get_ports disp_credit]
 set_output_delay {*}$outside -max $output_budget [get_ports {preq_valid preq_addr[*] preq_slot[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {preq_valid preq_addr[*] preq_slot[*]}]
 set_input_delay {*}$outside -max $input_budget [get_ports preq_credit]
-set_input_delay {*}$outside -min 0 [get_ports preq_credit]
+set_input_delay {*}$outside -min $input_hold [get_ports preq_credit]
 
 # Fill (south)
 set_input_delay {*}$outside -max $input_budget [get_ports fill_*]
-set_input_delay {*}$outside -min 0 [get_ports fill_*]
+set_input_delay {*}$outside -min $input_hold [get_ports fill_*]
 
 # Return (north)
 set_output_delay {*}$outside -max $output_budget [get_ports {ret_valid ret_data[*] ret_tag[*] ret_quad[*] ret_pixel[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {ret_valid ret_data[*] ret_tag[*] ret_quad[*] ret_pixel[*]}]
 set_input_delay {*}$outside -max $input_budget [get_ports ret_credit]
-set_input_delay {*}$outside -min 0 [get_ports ret_credit]
+set_input_delay {*}$outside -min $input_hold [get_ports ret_credit]
 
 # Scan enable (west)
 # Timed like a data input in the flow, so that its tree is built and the scan
@@ -105,13 +113,13 @@ if {$mode eq "impl"} {
 
 # Memory test (west)
 set_input_delay {*}$outside -max $input_budget [get_ports mbist_start]
-set_input_delay {*}$outside -min 0 [get_ports mbist_start]
+set_input_delay {*}$outside -min $input_hold [get_ports mbist_start]
 set_output_delay {*}$outside -max $output_budget [get_ports {mbist_done mbist_fail}]
 set_output_delay {*}$outside -min 0 [get_ports {mbist_done mbist_fail}]
 
 # Scan chains (west)
 set_input_delay {*}$outside -max $input_budget [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min $input_hold [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max $output_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 

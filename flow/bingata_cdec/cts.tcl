@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] .. lib scan.tcl]
 source [file join [file dirname [info script]] chains.tcl]
+source [file join [file dirname [info script]] .. lib clocks.tcl]
 flow::open_stage cts [flow::env FLOW_BUILD]/placed.odb
 pnr::skip_noise_cures
 set build [flow::env FLOW_BUILD]
@@ -60,6 +61,13 @@ dict for {corner delay} $insertion {
     puts [format "clock: partition flops stand %.1f ps behind the clk pin at %s" $delay $corner]
 }
 
+# Derive the partitions' lag at SS from the lag asked for at FF
+set partition_lag [dict create fast $partition_lag_fast]
+dict set partition_lag slow [expr {($partition_lag_fast + $clock_tree_ratio * [dict get $insertion slow] \
+    - [dict get $insertion fast]) / $clock_tree_ratio}]
+puts [format "clock: partition flops set %.1f ps behind the register mean at slow, %.1f at fast" \
+    [dict get $partition_lag slow] [dict get $partition_lag fast]]
+
 flow::step "take the SRAM clock pins off the tree"
 # The tree builder would give the SRAMs a short branch of their own, about 150 ps ahead
 # of the registers that read them, and hold buffers on every SRAM input would follow.
@@ -76,9 +84,34 @@ foreach inst [$block getInsts] {
 }
 puts "clock: [expr {[llength $sram_clocks] / 2}] SRAM clock pins set aside"
 
+flow::step "split the clock gates"
+# A gate that synthesis inferred for a wide register drives flops across a whole band.
+# Copies beside each group of flops clock them directly, which takes the leaf level and
+# its long wires out of the tree. The root gates of the units stay whole.
+set whole_gates {}
+foreach inst [$block getInsts] {
+    if {[string match $clock_gate_pattern [[$inst getMaster] getName]] && ![string match $split_gate_pattern [$inst getName]]} {
+        lappend whole_gates [$inst getName]
+    }
+}
+clocks::split_gates $clock_gate_pattern $clock_gate_sinks $whole_gates
+global_connect
+detailed_placement
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
 flow::step "build the clock tree"
+# The tree builder takes a latency set on a clock pin as skew to build, and removes it.
+# With such latencies it spends no skew on timing, so the long paths in u_meta_cache lose
+# the skew that helped their setup.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $partition_master} {
+        set_clock_latency [dict get $partition_lag slow] [get_pins [$inst getName]/clk]
+    }
+}
 set_wire_rc -clock -layer $clock_wire_layer
-pnr::clock_tree $clock_max_skew $clock_buffers $clock_root_buffer
+pnr::clock_tree $clock_max_skew $clock_buffers $clock_root_buffer 1
 report_cts -out_file $reports/cts.rpt
 
 flow::step "hang the SRAMs on the register tree"
@@ -241,9 +274,9 @@ estimate_parasitics -placement
 
 flow::step "check the macro clocks"
 # SRAM pins should sit at the register mean, partition pins ahead of it by their own
-# insertion delay, so that the partitions' flops land on the mean too.
+# insertion delay less the lag, so that the partitions' flops land the lag behind the mean.
 set clock_report [open $reports/cts_macros.rpt w]
-puts $clock_report [format "%-28s %-6s %9s %9s %9s" pin corner arrival internal offset]
+puts $clock_report [format "%-28s %-6s %9s %9s %9s %9s" pin corner arrival internal offset designed]
 set worst 0.0
 foreach corner {slow fast} {
     set mean [mean_clock_arrival clk $corner]
@@ -251,9 +284,11 @@ foreach corner {slow fast} {
         set master [[$inst getMaster] getName]
         if {$master eq $partition_master} {
             set internal [dict get $insertion $corner]
+            set designed [dict get $partition_lag $corner]
             set pin_name clk
         } elseif {$master eq $data_sram_master || $master eq $tag_sram_master} {
             set internal 0.0
+            set designed 0.0
             set pin_name $sram_clock_pin
         } else {
             continue
@@ -261,16 +296,16 @@ foreach corner {slow fast} {
         set pin [get_pins [$inst getName]/$pin_name]
         set arrival [pin_latency $pin $corner]
         set offset [expr {$arrival + $internal - $mean}]
-        puts $clock_report [format "%-28s %-6s %9.1f %9.1f %9.1f" [get_full_name $pin] $corner $arrival $internal $offset]
-        if {abs($offset) > abs($worst)} {
-            set worst $offset
+        puts $clock_report [format "%-28s %-6s %9.1f %9.1f %9.1f %9.1f" [get_full_name $pin] $corner $arrival $internal $offset $designed]
+        if {abs($offset - $designed) > abs($worst)} {
+            set worst [expr {$offset - $designed}]
         }
     }
 }
 close $clock_report
-puts [format "clock: macro clocks stand up to %.1f ps from the register mean" $worst]
+puts [format "clock: macro clocks stand up to %.1f ps from their designed place" $worst]
 if {abs($worst) > $macro_clock_offset} {
-    flow::fail "a macro clock stands [format %.1f $worst] ps from the register mean"
+    flow::fail "a macro clock stands [format %.1f $worst] ps from its designed place"
 }
 
 flow::step "repair setup"

@@ -12,7 +12,11 @@ file mkdir $reports
 flow::step "global placement"
 # Units are held in their bands by region, so the density is that of a full band after
 # repair rather than of the whole core.
-global_placement -timing_driven -density $place_density
+# Timing weights the nets, but the placer's own buffering and sizing are undone. Kept,
+# they left 6,044 buffers on scan_en and the wide enables in run S3, placed at an
+# overflow of 0.3 where wires still run long, about twice what design-rule repair
+# needs on the final placement.
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 
 flow::step "stitch the scan chains"
 set block [ord::get_db_block]

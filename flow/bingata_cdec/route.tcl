@@ -45,7 +45,8 @@ flow::step "repair on extracted wires"
 flow::extract $build/detailed
 flow::read_constraints [flow::env FLOW_SDC]
 set_propagated_clock [all_clocks]
-pnr::repair_routed [flow::env PLATFORM_DIR]/rcx_patterns.rules $route_setup_margin $hold_margin $slew_margin
+pnr::repair_routed [flow::env PLATFORM_DIR]/rcx_patterns.rules $route_setup_margin $hold_margin $slew_margin \
+    $hold_setup_margin
 flow::report_slack "after repair on extracted wires"
 
 # Fill the rows after routing, since fillers carry only the rails
@@ -62,6 +63,33 @@ if {$violations || $opens} {
     pnr::mend_routing
     set violations [pnr::route_violations $reports/route_drc_final.rpt]
     set opens [pnr::wiring_faults]
+}
+
+# Route a net again where its wire still has a fault
+# A loop of M1 through a clock gate's long CLK pin on a clock leaf net came back on
+# every route (run T12). It joins one net to itself, and sign-off's routing and LVS
+# checks read no open or short in it, so loops are listed and kept.
+if {$opens} {
+    set nets [lsort -unique [lmap fault [pnr::wiring_fault_list] {lindex $fault 1}]]
+    puts "route: routing $nets again"
+    global_route -start_incremental
+    foreach name $nets {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $reports/route_drc_again.rpt -droute_end_iter $route_iterations
+    set violations [pnr::route_violations $reports/route_drc_final.rpt]
+    set loops [lsearch -all -inline -index 0 [pnr::wiring_fault_list] Loop]
+    set opens [expr {[pnr::wiring_faults] - [llength $loops]}]
+    set handle [open $reports/route_loops.rpt w]
+    foreach fault $loops {
+        puts $handle [lindex $fault 1]
+    }
+    close $handle
+    puts "route: [llength $loops] loops kept on [lsort -unique [lmap fault $loops {lindex $fault 1}]]"
 }
 puts "route: $violations router violations, $opens wiring faults"
 

@@ -60,7 +60,9 @@ set scan_bands 2
 set scan_enable_fanout 16
 
 # Placement
-set place_density 0.70
+# The placer's own repairs are undone, so the cells of a band take about 4% less area
+# than in run S3. The density falls from 0.70 to keep the routing room between them.
+set place_density 0.66
 set setup_margin 10
 set hold_margin 10
 
@@ -69,14 +71,29 @@ set hold_margin 10
 # platform's average of 51 ohm/um.
 set clock_wire_layer M5
 set clock_max_skew 30
-set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set clock_root_buffer BUFx24_ASAP7_75t_L
+# The tree is built of SLVT buffers, whose shorter delay took the mean clock arrival at SS
+# from 397 to 333 ps at this stage, for about 1,800 SLVT cells.
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_cell_patterns {BUF* INV*}
+# Gates that synthesis inferred are copied so that each copy clocks at most this many flops
+set split_gate_pattern {clockgate*}
+set clock_gate_sinks 16
 set sram_clock_pin clk
 set sram_leaf_tries 12
 set sram_clock_buffer BUFx12f_ASAP7_75t_R
 set sram_buffer_offset 2.0
 set macro_clock_offset 40
+
+# Partition clock lag
+# Balanced at SS, the partitions' flops come 5 to 11 ps ahead of the top's registers at FF,
+# because the partition's tree shrinks more from SS to FF than the top's. The return paths
+# into the top then fail hold by up to 21 ps, while they keep over 150 ps of setup at SS.
+# The tree therefore sets the partitions' flops this far behind the register mean at FF.
+# The lag at SS follows from both insertion delays and the ratio of the top tree's delays
+# at FF and SS. A lag of 20 ps still left 484 hold buffers on the return paths.
+set partition_lag_fast 35
+set clock_tree_ratio 0.64
 
 # Port buffers
 # The clocks and the static test_mode stay bare, every other port gets a buffer of its own.
@@ -85,6 +102,8 @@ set bare_ports {clk cfg_clk tck test_mode}
 
 # Routing
 set route_setup_margin 10
+# Hold cells added on extracted wires must leave this much setup slack
+set hold_setup_margin 60
 set slew_margin 10
 set route_wns_floor -20
 set route_iterations 64

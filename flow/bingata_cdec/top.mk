@@ -65,7 +65,7 @@ $(TOP)/floorplan.odb $(TOP)/floorplan.def &: $(TOP)/floorplan.stamp $(TOP)/synth
 # Scan flops
 $(TOP)/scan.stamp: $(TOP)/floorplan.odb FORCE
 	@$(call stamp,$(TOP)/floorplan.odb $(TOP_SDC) $(TOP_SETUP) flow/lib/scan.tcl \
-	  flow/bingata_cdec/chains.tcl flow/bingata_cdec/scan.tcl)
+	  flow/lib/chains.tcl flow/bingata_cdec/chains.tcl flow/bingata_cdec/scan.tcl)
 
 $(TOP)/scan.odb: $(TOP)/scan.stamp $(TOP)/floorplan.odb
 	@$(call run_layout,bingata_cdec,scan,scan)
@@ -73,14 +73,15 @@ $(TOP)/scan.odb: $(TOP)/scan.stamp $(TOP)/floorplan.odb
 # Placement, chains and repair
 $(TOP)/place.stamp: $(TOP)/scan.odb FORCE
 	@$(call stamp,$(TOP)/scan.odb $(TOP_SDC) $(TOP_SETUP) flow/lib/scan.tcl \
-	  flow/bingata_cdec/chains.tcl flow/bingata_cdec/place.tcl)
+	  flow/lib/chains.tcl flow/bingata_cdec/chains.tcl flow/bingata_cdec/place.tcl)
 
 $(TOP)/placed.odb $(TOP)/placed.def $(TOP)/placed.v &: $(TOP)/place.stamp $(TOP)/scan.odb
 	@$(call run_layout,bingata_cdec,place,place)
 
 # Clock tree and repair
 $(TOP)/cts.stamp: $(TOP)/placed.odb FORCE
-	@$(call stamp,$(TOP)/placed.odb $(TOP_SDC) $(TOP_SETUP) $(TOP_PART_VIEWS) flow/bingata_cdec/cts.tcl)
+	@$(call stamp,$(TOP)/placed.odb $(TOP_SDC) $(TOP_SETUP) $(TOP_PART_VIEWS) flow/lib/scan.tcl \
+	  flow/lib/chains.tcl flow/lib/clocks.tcl flow/bingata_cdec/chains.tcl flow/bingata_cdec/cts.tcl)
 
 $(TOP)/cts.odb: $(TOP)/cts.stamp $(TOP)/placed.odb
 	@$(call run_layout,bingata_cdec,cts,cts)

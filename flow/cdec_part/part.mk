@@ -136,7 +136,8 @@ $(PART)/equiv/pass: $(PART)/placed.v $(PART_RTL) $(EQUIV_PREPARE)
 
 # Clock tree and repair
 $(PART)/cts.stamp: $(PART)/placed.odb FORCE
-	@$(call stamp,$(PART)/placed.odb $(PART_SDC) $(PART_SETUP) flow/cdec_part/cts.tcl)
+	@$(call stamp,$(PART)/placed.odb $(PART_SDC) $(PART_SETUP) flow/lib/scan.tcl flow/lib/chains.tcl \
+	  flow/lib/clocks.tcl flow/cdec_part/cts.tcl)
 
 $(PART)/cts.odb: $(PART)/cts.stamp
 	@$(call run_layout,cdec_part,cts,cts)

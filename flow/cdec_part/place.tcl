@@ -6,7 +6,9 @@ flow::open_stage place [flow::env FLOW_BUILD]/scan.odb
 set build [flow::env FLOW_BUILD]
 
 flow::step "global placement"
-global_placement -timing_driven -density $place_density
+# The placer's own buffering and sizing are undone, since design-rule repair on the
+# final placement needs fewer buffers
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 
 flow::step "stitch the scan chains"
 set order [scan::order $scan_cell_pattern $scan_chains $scan_bands]

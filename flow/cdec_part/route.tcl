@@ -41,7 +41,8 @@ detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_iterat
 
 flow::step "repair on extracted wires"
 # Mend what the estimates missed, such as slew on a long hold-buffer net
-pnr::repair_routed [flow::env PLATFORM_DIR]/rcx_patterns.rules $route_setup_margin $hold_margin $slew_margin
+pnr::repair_routed [flow::env PLATFORM_DIR]/rcx_patterns.rules $route_setup_margin $hold_margin $slew_margin \
+  $hold_setup_margin
 flow::report_slack "after repair on extracted wires"
 
 # Fill the rows after routing, since fillers carry only the rails

@@ -90,12 +90,31 @@ set placed_wns_floor -55
 # platform's average of 51 ohm/um.
 set clock_wire_layer M5
 set clock_max_skew 15
+# The tree and its clock gates are SLVT, the fastest cells at SS. The clk pin
+# drives the root gate directly, with no root buffer ahead of it.
+set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set root_clock_gate u_clock.u_clock_gate.u_icg
+set root_clock_gate_master ICGx8DC_ASAP7_75t_SL
+set clock_gate_sinks 16
+set clock_gate_dont_use {*/ICG*_ASAP7_75t_R */ICG*_ASAP7_75t_L}
+
+# Register files
+# They are clocked 25 ps ahead of the register mean at SS, by a buffer of
+# their own beside a tree buffer no further than 30 um away.
 set macro_clock_pins {wclk rclk}
+set macro_clock_buffer BUFx12f_ASAP7_75t_SL
+set macro_clock_tries 12
+set macro_clock_window 30
+set macro_clock_reach 30
+set macro_buffer_offset 2.0
+set macro_clock_lead 25
 set macro_clock_offset 60
+
+# Ports and hold
 set port_buffer_cell BUFx2_ASAP7_75t_R
 set bare_ports {clk test_mode}
-# Hold is repaired to 6 ps because flat timing at the top reads hold inside
-# a partition 4 to 6 ps worse than the partition alone.
+# Hold is repaired to 6 ps, and sign-off reads the partition's hold within
+# 1 ps of the flow (run S3: 6.3 ps in the flow, 6.6 ps at sign-off).
 set hold_margin 6
 
 # Route and fill
@@ -103,7 +122,11 @@ set hold_margin 6
 # are 10 tracks wide, and nets that swapped tracks there left via spacing
 # faults that detailed routing could not clear.
 set route_layer_adjustments {M6 0.3}
-set route_setup_margin 10
+# Setup is repaired to 30 ps on the routed wires, because with 10 ps the
+# final slack moved by 40 ps from one clock tree to the next.
+set route_setup_margin 30
+# Hold cells added on extracted wires must leave this much setup slack
+set hold_setup_margin 60
 set route_wns_floor -20
 set route_iterations 64
 set slew_margin 10

@@ -400,11 +400,36 @@ proc flow::needs_repair {} {
   expr {$limits > 0 || [worst_slack -max] < 0 || [worst_slack -min] < 0}
 }
 
+# Give the cut layers the platform's via resistances
+# The technology LEF has none, and extraction takes a via's resistance from its
+# layer, so without them every via counted as a short. Sign-off counts them, and
+# a leaf clock net read about 5 ps later there than in the flow at FF (run T10).
+proc flow::set_cut_resistances {} {
+  set handle [open [flow::env PLATFORM_DIR]/setRC.tcl]
+  set text [read $handle]
+  close $handle
+  set tech [ord::get_db_tech]
+  set count 0
+  foreach {line name kilohms} [regexp -all -inline -line {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $text] {
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL"} {
+      flow::fail "setRC.tcl names an unknown cut layer $name"
+    }
+    $layer setResistance [expr {$kilohms * 1000.0}]
+    incr count
+  }
+  if {!$count} {
+    flow::fail "setRC.tcl gives no via resistance"
+  }
+  puts "check: $count cut layers given the platform's via resistance"
+}
+
 # Extract a routed layout, write one SPEF a corner and time each corner by it
 # The kit's extraction rules hold one model, so every corner gets the same
 # parasitics. Each is still written and read under its corner's name, so that
 # the top reads every level alike and a single-corner read never serves both.
 proc flow::extract {stem} {
+  flow::set_cut_resistances
   extract_parasitics -ext_model_file [flow::env PLATFORM_DIR]/rcx_patterns.rules
   foreach corner $flow::corners {
     write_spef ${stem}_$corner.spef
