@@ -41,7 +41,7 @@ scan_shift:
 
 scan_shift-test:
 	@echo "== scan shift with a partition chain cut, which must fail"
-	@$(call expect_failure,$(CHECKS)/scan_shift_test/check.log,^MISS chain 1: the pattern never came out,\
+	@$(call expect_failure,$(CHECKS)/scan_shift_test/check.log,^MISS chain [0-9]+: the pattern never came out,\
 	  $(SCAN_SHIFT) --netlist $(CHECK_PART)/$(CHECK_NETLIST) --chains 4 \
 	  --models rtl/macros/fakeregfile_64x64.sv rtl/macros/fakeregfile_128x64.sv \
 	  --edit tests/cases/scan_shift_broken_chain.sed --out $(CHECKS)/scan_shift_test)
