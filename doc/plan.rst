@@ -298,8 +298,8 @@ starts as soon as its first sector is in the buffer.
 The left-neighbor loop (predict, then add the residual) closes in one cycle.
 With more than one context the next tile's front end works while the current
 tile's last pixels decode, so no gap opens between tiles. With the three
-contexts of ``cdec_part`` the latency run measures a gap of 0 cycles (run
-S3).
+contexts of ``cdec_part`` the latency run measures a gap of 0 cycles (runs
+S3 and S5).
 
 Clocks, resets and modes
 ========================
@@ -329,6 +329,100 @@ hold uncertainty 8 ps on all clocks, and OCV is 5% early and late. Setup is
 checked at SS (0.63 V, 100 C), and hold at SS and FF. Signals between
 clocks cross through a ``*_sync`` wrapper or a request and acknowledge
 handshake.
+
+Clock trees
+-----------
+
+Both levels build their trees from SLVT buffers, the fastest cells at SS. In
+the partition the ``clk`` pin drives the root gate (``u_clock.u_clock_gate``,
+an SLVT ``ICGx8DC``) directly. The gate is placed at the west edge, beside
+the pin and beside the flop that drives its enable, and two or three levels
+of buffers spread the gated clock over the core. Synthesis infers one clock
+gate for each register enable. In layout each such gate is copied, so that
+one copy clocks at most 16 neighbouring flops and no leaf buffer stands
+between a gate and its flops. The reset synchronizer and the wake logic take
+the ungated clock through buffers that bring them to the register mean.
+
+A register file needs 50 ps of hold on every input, and its writes have more
+than 150 ps of setup to spare. Each register-file clock pin is therefore
+driven by a buffer of its own beside a tree buffer, and clocked 25 ps ahead
+of the register mean at SS. The scan chains are stitched along the tree's
+leaves at both levels, so that most shift paths join two flops on one leaf
+net.
+
+At the top the ``clk`` port drives an SLVT ``BUFx24`` root. The tree reaches
+the root gates of the units in ``clock_ctrl``, the four partition pins and
+the SRAMs, whose clock pins hang on buffers of their own beside register
+leaves at the register mean. The gates that synthesis inferred are copied as
+in the partition.
+
+The partitions' flops are clocked a designed 35 ps behind the top's register
+mean at FF. Balanced at SS, the partitions' tree shrinks more from SS to FF
+than the top's, so the partitions' flops came 5 to 11 ps ahead at FF and the
+return paths into ``ret_merge`` needed delay cells, while they had more than
+150 ps of setup at SS. The tree builds the lag as a latency on each partition
+``clk`` pin. The lag at SS follows from the partition's insertion *I* at each
+corner, read from its timing views, and from the ratio *r* = 0.64 of the
+top tree's delays at FF and SS. The ratio is a setting of the flow, taken from
+trial trees, and it gave the lag at FF within about 5 ps of the 35 asked for::
+
+    lag(SS) = (lag(FF) + r x I(SS) - I(FF)) / r
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (run S5)
+     - ``cdec_part``
+     - ``bingata_cdec``
+   * - Mean ``clk`` insertion at the registers, SS / FF
+     - 138.6 / 93.9 ps (timing views)
+     - 312.4 / 216.1 ps
+   * - Partition flops behind the top's register mean, SS / FF
+     - -
+     - 46.5 / 35.0 ps designed, 30.9 to 54.1 / 24.5 to 39.7 ps at the clock-tree stage
+   * - Clock gates, of them copies
+     - 363, 253
+     - 1,562, 1,131
+   * - Clock buffers
+     - 78 (12 for register files)
+     - 1,103 (3 for SRAMs)
+
+The memory return register (``mem_ret.beat_data``) gets no designed skew. Its
+hold from the ``mem_ret`` ports costs about 43 ps at FF, two delay cells an
+input. Clocking it earlier would save them, but it feeds the entry registers
+flop to flop with about 20 ps of hold at FF, so any lead above about 10 ps
+moves the delay cells to those paths. At the clock-tree stage, the endpoints
+below +10 ps of hold at FF were:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Lead of ``beat_data`` at FF
+     - Port paths below +10 ps
+     - Entry paths below +10 ps
+   * - 0 ps
+     - 520
+     - 0
+   * - 15 ps
+     - 518
+     - 411
+   * - 35 ps
+     - 518
+     - 1,642
+   * - 55 ps
+     - 0
+     - 4,985
+
+A partition input is held 10 ps after the reference edge (the partition's
+register mean). A register of the top drives every data input. At FF its
+clock-to-output and the wire to the pin take at least 47.1 ps (run S3), and
+the partitions' flops stand 35 ps behind the top's registers, so the data
+changes at least 12 ps after the reference. The top's sign-off reads the same
+paths through the partition's timing view, and flat timing reads them whole.
+Where the top's launch comes earlier, as on a few ``disp_*`` paths, the top's
+own hold repair pads the path.
 
 Resets
 ------
@@ -400,7 +494,8 @@ chains are ``scan_in[3:0]`` and ``scan_out[3:0]``. Chain 16 holds the
 ``cfg_clk`` flops alone, so no chain crosses clocks. TAP flops, reset
 synchronizer flops and the port transfer flops are not scanned, and no chain
 ends on a synchronizer's first stage. In RTL ``scan_out`` is tied low, and the
-flow swaps in scan flops and stitches the chains by placement.
+flow swaps in scan flops, stitches the chains by placement, and stitches them
+again along the clock tree once it is built.
 
 Sizes and margins
 =================
@@ -577,10 +672,10 @@ abstracts.
      - Macros
      - Outline
    * - ``cdec_part``
-     - 16,877 with 5,026 flops, 3,370 um2 in the final layout
+     - 16,877 with 5,026 flops, 3,255 um2 in the final layout of run S5
      - 1,498 um2 (4 x 8.36 x 28.0 um, 2 x 8.36 x 33.6 um)
      - core 8,820 um2, 115.0 x 76.7 um (1.5 to 1), die 117.2 x 78.8 um,
-       55.9% used in the final layout
+       53.9% used in the final layout of run S5
    * - ``bingata_cdec`` logic
      - 43,888 with 22,473 flops, 8,738 um2
      - 3,511 um2 (2 x 16.72 x 84 um, 16.72 x 42 um)
@@ -602,7 +697,7 @@ top's synthesized netlist must stay under 48,000 cells, 1.5 times the
 32,000 of its limits, which it does.
 
 Layout adds cells for the clock trees, hold and setup repair and port
-buffers. The table gives the final layouts of the closing run (``make
+buffers. The table gives the final layouts of the release run S5 (``make
 added-cells`` counts them by class from the final netlists).
 
 .. list-table::
@@ -615,25 +710,26 @@ added-cells`` counts them by class from the final netlists).
      - Added by layout
    * - ``cdec_part``
      - 16,877
-     - 20,006
-     - 1,707 hold, 363 clock tree, 832 setup repair, 416 other
+     - 18,589
+     - 610 hold, 78 clock tree, 253 clock gate copies, 467 setup repair,
+       355 design rule, 413 other
    * - ``bingata_cdec``
-     - 44,131
-     - 55,604
-     - 4,207 hold, 1,811 clock tree, 7,249 setup repair, 304 other
+     - 43,814
+     - 51,571
+     - 1,213 hold, 1,103 clock tree, 1,131 clock gate copies, 1,939 setup
+       repair, 2,877 design rule, 605 other
    * - Block, four partitions and the top
-     - 111,639
-     - 135,628
+     - 111,322
+     - 125,927
      -
 
 The block is larger than the 104,000 cells of the plan (four partitions of
 22,000 and a top of 16,000) because the top holds the return storage
-described above. Most of the top's hold cells pad paths that cross from one
-clock tree to another: inputs into the memory return register, outputs, and
-the partitions' return pins. These share only the root of the top's tree, so
-the derates on the rest of both clock paths must be covered by delay. The
-top's scan chains follow the leaves of its clock tree, which keeps the shift
-paths free of hold cells.
+described above. The clock gate copies (2,143 in the block) keep each level's
+insertion low, as the clock trees above describe. Most of the top's hold cells
+pad the inputs from ``mem_ret`` into the memory return register (1,032), each
+of which needs about 43 ps at FF. The scan chains of both levels follow the
+leaves of their clock trees, which keeps the shift paths free of hold cells.
 
 The die follows from the partition array and three bands of top logic around
 it:
@@ -753,10 +849,10 @@ each partition's measured full-load power, cells and SRAMs together, as
 is missing, because without it the top would pass with most of its load absent.
 ``make macro_power`` writes the figure from the partition's latest sign-off
 report, as its cells' full-load power plus 7.8 mW for its register files
-(17.366 mW in run S3), and refuses a report that did not judge the current
+(17.253 mW in run S5), and refuses a report that did not judge the current
 partition GDS. The own check ``ir_drop`` adds the top's drop at each partition
 copy to the partition's own worst drop, scales the sum to 1.25 times full load
-and holds each rail to 3%. Run S3 gives 2.08% on VDD and 1.59% on VSS.
+and holds each rail to 3%. Run S5 gives 2.09% on VDD and 1.67% on VSS.
 
 .. list-table::
    :header-rows: 1
@@ -771,9 +867,9 @@ and holds each rail to 3%. Run S3 gives 2.08% on VDD and 1.59% on VSS.
    * - Block
      - about 93 mW, 1.4 W/mm2
 
-The top's sign-off in run S3 measures 114.5 mW at TT on the workload, of which
-85.3 mW is in the SRAMs and partition copies, and the power table gives each
-level's share on the three workloads.
+The top's sign-off in run S5 measures 118.7 mW at TT on the workload, with
+each partition copy counted at its own 17.253 mW, and the power table gives
+each level's share on the three workloads.
 
 Clock gating
 ------------
@@ -996,7 +1092,7 @@ Mutants that change no output
 -----------------------------
 
 Four mutants of the sign-off command's default draw survive the bench
-(run S3). None of them changes an output under any input sequence
+(runs S3 and S5). None of them changes an output under any input sequence
 that the interface allows, but the command's proof did not decide them, so
 they stay counted as survivors. The reasons follow from the RTL, and no run of
 the bench is meant to catch them.

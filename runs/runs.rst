@@ -221,3 +221,124 @@ in the last column says what the run decided.
      - 0
      - 3,321 / 11,805
      - s3_release.rst
+   * - P7
+     - 8c0d59e (before the placer and hold repair changes)
+     - cdec_part
+     - GDS, sign-off slack and electrical
+     - +110.6 (sign-off)
+     - 0
+     - +8.5 (sign-off)
+     - 0
+     - 0
+     - 3,256
+     - t14_clock_hold.rst
+   * - P8
+     - 8c0d59e (before the input budget and via resistances)
+     - cdec_part
+     - GDS, whole sign-off
+     - +121.9 (sign-off)
+     - 0
+     - +8.6 (sign-off)
+     - 0
+     - 0
+     - 3,239
+     - t14_clock_hold.rst
+   * - P9
+     - 8c0d59e
+     - cdec_part
+     - GDS, sign-off in parts
+     - +122.6 (sign-off)
+     - 0
+     - +7.7 (sign-off)
+     - 0
+     - 0
+     - 3,255
+     - t14_clock_hold.rst
+   * - T10
+     - 8c0d59e (SLVT tree, lag, repairs; S3 views, 4 threads)
+     - bingata_cdec
+     - GDS, sign-off slack and electrical
+     - +99.1 (sign-off)
+     - 0
+     - +4.6 (sign-off)
+     - 0
+     - 0
+     - n/a
+     - t14_clock_hold.rst
+   * - T11
+     - 8c0d59e (without gate copies; P7 views)
+     - bingata_cdec
+     - GDS
+     - +88.0
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - n/a
+     - t14_clock_hold.rst
+   * - T12
+     - 8c0d59e (before loops were kept)
+     - bingata_cdec
+     - detailed route, one loop
+     - +79.4
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - n/a
+     - t14_clock_hold.rst
+   * - T13
+     - T12 with the largest clock gates barred
+     - bingata_cdec
+     - GDS
+     - +80.7
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - n/a
+     - t14_clock_hold.rst
+   * - T14
+     - 8c0d59e
+     - bingata_cdec
+     - GDS, sign-off in parts
+     - +79.5
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 11,784
+     - t14_clock_hold.rst
+   * - T15
+     - T14 with groups of 24 flops a gate copy
+     - bingata_cdec
+     - clock tree
+     - +29.4
+     - 0
+     - -39.4
+     - n/a
+     - n/a
+     - n/a
+     - t14_clock_hold.rst
+   * - S4
+     - 8c0d59e
+     - both
+     - make signoff, clean checkout; stopped at a failing own-check test
+     - +122.6 / n/a (sign-off)
+     - 0
+     - +7.7 / n/a (sign-off)
+     - 0
+     - 0
+     - 3,255 / 11,784
+     - s5_release.rst
+   * - S5
+     - 22d838c
+     - both
+     - make signoff, clean checkout (release 1.1)
+     - +122.6 / +91.0 (sign-off)
+     - 0
+     - +7.7 / +5.7 (sign-off)
+     - 0
+     - 0
+     - 3,255 / 11,784
+     - s5_release.rst
