@@ -70,3 +70,28 @@ proc pnr::repair_routed {rules setup_margin hold_margin slew_margin {hold_setup_
   }
   repair_routed_timing {*}$options
 }
+
+# Pad hold only at ends that miss the margin
+# By default the repair also pads ends that already meet it. In run S8's partition,
+# 224 of the 242 delay cells that the repair after global routing added went on ends
+# that met the margin at both corners.
+proc pnr::repair_hold {hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+}
+
+# Repair setup on the cells of failing paths alone
+# Without it, the repair before detailed routing sizes all cells together for slack
+# and area: in run S8's partition it resized 473 cells (283 to another threshold) to
+# mend two endpoints.
+proc pnr::repair_setup_few {setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -few_cells
+}
+
+# Price the power of random inputs in placement and repair
+# The steps then weigh 1 % of power as 1 % of area, with each register's clock pin
+# priced by its clock, and placement lines registers up for their clock. The setting
+# ends with the session, so each stage sets it again.
+proc pnr::price_power {} {
+  set_power_test -vectorless
+  set_opt_config -area_per_power 1
+}
