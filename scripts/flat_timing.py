@@ -64,19 +64,20 @@ def main():
             environment[f"FLAT_PART_SPEF_{corner.upper()}"] = need_file(part_spef)
         os.environ.update(environment)
 
-        # Time each mode in a session of its own
+        # Time each mode and corner in a session of its own, as sign-off does
         for mode in arguments.modes:
             reports = os.path.join(arguments.out, mode)
             os.makedirs(reports, exist_ok=True)
             os.environ["FLAT_MODE"] = mode
             os.environ["FLAT_REPORTS"] = os.path.abspath(reports)
-            check.step(f"timing the {mode} mode")
-            log = os.path.join(reports, "flat.log")
-            code = run_logged(router + [SCRIPT], log, prefix="flat:", timeout=3600)
-            if code != 0:
-                raise CheckFailed(f"the {mode} run ended with exit {code}, see {log}")
-            text = open(log).read()
             for corner in CORNERS:
+                os.environ["FLAT_CORNER"] = corner
+                check.step(f"timing the {mode} mode at the {corner} corner")
+                log = os.path.join(reports, f"flat_{corner}.log")
+                code = run_logged(router + [SCRIPT], log, prefix="flat:", timeout=3600)
+                if code != 0:
+                    raise CheckFailed(f"the {mode} run at {corner} ended with exit {code}, see {log}")
+                text = open(log).read()
                 match = re.search(rf"^flat: {mode} {corner} setup_wns (\S+) setup_tns (\S+) "
                                   rf"hold_wns (\S+) hold_tns (\S+)$", text, re.M)
                 if not match:

@@ -1,11 +1,11 @@
-# Flat timing across the hierarchy
-
-# Read both corners' libraries
-define_corners slow fast
-foreach corner {slow fast} {
-  foreach library $env(FLAT_LIBS_[string toupper $corner]) {
-    read_liberty -corner $corner $library
-  }
+# Flat timing across the hierarchy, one corner a session
+# With both corners in one session, the timer took the later output edge of an
+# XNOR on the top's worst hold path at the fast corner, and read that path
+# 1.6 ps better than a session with the fast corner alone (run S8), as
+# sign-off times it.
+set corner $env(FLAT_CORNER)
+foreach library $env(FLAT_LIBS_[string toupper $corner]) {
+  read_liberty $library
 }
 
 # Link the top with the partition netlist in every copy
@@ -16,14 +16,12 @@ puts "flat: linked [llength [get_cells -hierarchical *]] cells"
 puts "flat: partitions $env(FLAT_PARTITIONS)"
 
 # Read the parasitics of each copy and of the top
-foreach corner {slow fast} {
-  set upper [string toupper $corner]
-  foreach instance $env(FLAT_PARTITIONS) {
-    read_spef -corner $corner -path $instance $env(FLAT_PART_SPEF_$upper)
-  }
-  read_spef -corner $corner $env(FLAT_TOP_SPEF_$upper)
-  puts "flat: parasitics read for the $corner corner"
+set upper [string toupper $corner]
+foreach instance $env(FLAT_PARTITIONS) {
+  read_spef -path $instance $env(FLAT_PART_SPEF_$upper)
 }
+read_spef $env(FLAT_TOP_SPEF_$upper)
+puts "flat: parasitics read for the $corner corner"
 
 # Read the mode's constraints against the built clock trees
 # The port budgets refer to the mean clock arrival of the flat registers,
@@ -61,21 +59,18 @@ puts "flat: [llength $part_data_pins] register inputs in the copies, [llength $t
 set format {-format full_clock_expanded -fields {slew cap fanout} -digits 2 -group_path_count 20}
 set clock_pins [concat $top_clock_pins $part_clock_pins]
 set data_pins [concat $top_data_pins $part_data_pins]
-foreach corner {slow fast} {
-  puts [format "flat: %s %s setup_wns %.1f setup_tns %.1f hold_wns %.1f hold_tns %.1f" \
-    $env(FLAT_MODE) $corner \
-    [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
-    [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
-  report_checks -path_delay max -corner $corner -group_path_count 5 > $reports/setup_$corner.rpt
-  report_checks -path_delay min -corner $corner -group_path_count 5 > $reports/hold_$corner.rpt
-  foreach {delay check} {max setup min hold} {
-    report_checks -path_delay $delay -corner $corner -from $clock_pins -to $data_pins {*}$format \
-      > $reports/${check}_registers_$corner.rpt
+puts [format "flat: %s %s setup_wns %.1f setup_tns %.1f hold_wns %.1f hold_tns %.1f" \
+  $env(FLAT_MODE) $corner [worst_slack -max] [total_negative_slack -max] \
+  [worst_slack -min] [total_negative_slack -min]]
+report_checks -path_delay max -group_path_count 5 > $reports/setup_$corner.rpt
+report_checks -path_delay min -group_path_count 5 > $reports/hold_$corner.rpt
+foreach {delay check} {max setup min hold} {
+  report_checks -path_delay $delay -from $clock_pins -to $data_pins {*}$format \
+    > $reports/${check}_registers_$corner.rpt
 
-    # Paths across a partition's boundary, into the copies and out of them
-    report_checks -path_delay $delay -corner $corner -from $top_clock_pins -to $part_data_pins {*}$format \
-      > $reports/${check}_boundary_$corner.rpt
-    report_checks -path_delay $delay -corner $corner -from $part_clock_pins -to $top_data_pins {*}$format \
-      >> $reports/${check}_boundary_$corner.rpt
-  }
+  # Paths across a partition's boundary, into the copies and out of them
+  report_checks -path_delay $delay -from $top_clock_pins -to $part_data_pins {*}$format \
+    > $reports/${check}_boundary_$corner.rpt
+  report_checks -path_delay $delay -from $part_clock_pins -to $top_data_pins {*}$format \
+    >> $reports/${check}_boundary_$corner.rpt
 }

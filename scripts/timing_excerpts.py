@@ -545,11 +545,12 @@ def flat_scale(directory):
     return UNIT_SCALE[match.group(1)]
 
 
-def flat_copies(directory):
-    log = open(need_file(os.path.join(directory, "flat.log"))).read()
+def flat_copies(directory, corner):
+    name = f"flat_{corner}.log"
+    log = open(need_file(os.path.join(directory, name))).read()
     match = re.search(r"^flat: partitions (.+)$", log, re.M)
     if not match:
-        raise CheckFailed(f"{directory}/flat.log does not name the partition copies")
+        raise CheckFailed(f"{directory}/{name} does not name the partition copies")
     return match.group(1).split()
 
 
@@ -628,7 +629,8 @@ def main():
         for mode in arguments.modes:
             directory = os.path.join(folder, mode)
             mode_scale = flat_scale(directory)
-            context = Context(arguments.partition, flat_copies(directory), arguments.macros)
+            copies = flat_copies(directory, arguments.flat_corners[0])
+            context = Context(arguments.partition, copies, arguments.macros)
             for kind, title in (("registers", "register paths"), ("boundary", "across a partition boundary")):
                 flat_out += heading(f"Flat, {mode} mode, {title}", "~")
                 entries = []
