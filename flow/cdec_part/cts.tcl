@@ -136,8 +136,11 @@ estimate_parasitics -placement
 flow::check_macro_clocks $macro_clock_pins $macro_clock_offset
 
 flow::step "repair timing"
+# Hold is padded only at the ends that miss its margin. Padding the ends that
+# met it as well left the partition's input ports with three delay cells a bit
+# where one or two served (run S8).
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+pnr::repair_hold $hold_margin
 flow::buffer_bare_ports $port_buffer_cell $bare_ports
 
 flow::step "detailed placement"

@@ -18,12 +18,15 @@ estimate_parasitics -global_routing
 flow::report_slack "after global route"
 
 flow::step "repair after global route"
-# Repair only what the routes broke, and route those nets again
+# Repair only what the routes broke, and route those nets again. Setup repair
+# changes the cells of failing paths alone: sizing every cell together resized
+# 473 cells for two endpoints in run S8 and pushed 16 ends under the hold
+# margin, which then took 242 delay cells.
 if {[flow::needs_repair]} {
   global_route -start_incremental
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-  repair_timing -setup -setup_margin $route_setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  pnr::repair_setup_few $route_setup_margin
+  pnr::repair_hold $hold_margin
   detailed_placement
   check_placement
   global_route -end_incremental
