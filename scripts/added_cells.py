@@ -24,6 +24,7 @@ ADDED_CLASSES = [
     ("hold", r"^hold\d+$", "hold buffers (hold repair)"),
     ("clock", r"^(clkbuf_|clkload|clkinv_)|_clock_buffer$", "clock tree buffers"),
     ("gate_copy", r"_copy_\d+$", "clock gate copies"),
+    ("scan_tree", r"^scan_en_tree_l\d+$", "scan enable tree buffers"),
     ("slew", r"^(load_slew|max_length|wire|split|max_cap|fanout)\d+$",
      "design-rule repeaters (slew, load, length)"),
     ("setup", r"^(rebuffer|remap|clone|gate_clone|sizeup)\d+", "setup repair (buffers, rebuilt logic)"),

@@ -23,6 +23,7 @@ CLASSES = [
     ("hold", "hold and delay cells"),
     ("setup", "setup-repair cells"),
     ("slew", "design-rule repeaters"),
+    ("scan_tree", "scan enable tree buffers"),
     ("port", "port buffers"),
     ("tie", "tie cells"),
 ]

@@ -33,6 +33,9 @@ chains::connect $targets $walks $scan_keep_plain $reports/scan_chains.rpt
 set lengths [lmap walk [lrange $walks 0 end-1] {llength $walk}]
 puts "scan: top segments on clk hold [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, cfg_clk chain [llength [lindex $walks end]]"
 
+flow::step "build the scan enable tree"
+scan::enable_tree scan_en $scan_enable_levels $scan_enable_root scan_en_tree
+
 flow::step "repair design rules"
 estimate_parasitics -placement
 repair_design

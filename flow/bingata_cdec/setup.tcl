@@ -58,6 +58,12 @@ set clock_gate_pattern {ICGx*}
 set scan_core_chains 16
 set scan_bands 2
 set scan_enable_fanout 16
+# Scan enable tree: leaf buffers for at most 64 flops within 50 um, upper
+# levels for at most 16 buffers anywhere, and at most 4 pins at the port. A leaf
+# then carries about 65 fF of pins and 50 fF of wire, against 184 fF allowed
+# to the cell at SS.
+set scan_enable_levels {{BUFx6f_ASAP7_75t_R 64 50} {BUFx12f_ASAP7_75t_R 16 1000}}
+set scan_enable_root 4
 
 # Placement
 # The placer's own repairs are undone, so the cells of a band take about 4% less area

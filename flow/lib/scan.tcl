@@ -176,3 +176,83 @@ proc scan::stitch {order scan_in scan_out exclude_pattern} {
     incr chain
   }
 }
+
+# Build the scan enable's buffer tree by location
+# Left to design-rule repair, the enable got a buffer for every 22 to 27 loads
+# (run S8: 224 buffers in the partition, 820 at the top), since the repair
+# buffers each net for slew alone and the enable has no timing that asks for
+# more. Here the loads are split in halves across the longer side until each
+# group has at most the level's fanout within the level's span, and each group
+# gets one buffer at its centre. The buffers' inputs are then grouped the same
+# way, level by level, until the port drives at most root_fanout pins.
+# levels is a list of {master fanout span_um}; the last entry serves every
+# further level. Returns the number of buffers added.
+proc scan::enable_tree {port levels root_fanout name} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set net [[$block findBTerm $port] getNet]
+  set added 0
+  set level 0
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        flow::fail "scan enable load [[$iterm getInst] getName] has no location"
+      }
+      lappend loads [list $iterm [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+    if {[llength $loads] <= $root_fanout} {
+      break
+    }
+    lassign [lindex $levels [expr {min($level, [llength $levels] - 1)}]] master fanout span
+    set groups [scan::split_loads $loads $fanout $span]
+    if {[llength $groups] >= [llength $loads]} {
+      flow::fail "scan enable level $level groups no loads together"
+    }
+    foreach group $groups {
+      set pins {}
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach load $group {
+        lassign $load iterm x y
+        lappend pins [sta::db_to_sta_pin $iterm]
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set count [llength $group]
+      insert_buffer -buffer_cell $master -load_pins $pins \
+        -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] \
+        -buffer_name ${name}_l${level} -net_name ${name}_l${level}
+      incr added
+    }
+    puts "scan: enable tree level $level: [llength $loads] loads in [llength $groups] groups of $master"
+    incr level
+  }
+  puts "scan: enable tree of $added buffers in $level levels, [llength $loads] pins at the port"
+  return $added
+}
+
+# Split {iterm x y} loads into groups of at most fanout loads whose bounding
+# box has a half perimeter of at most span microns, cutting across the longer
+# side each time
+proc scan::split_loads {loads fanout span} {
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] == 1 || ([llength $loads] <= $fanout && $width + $height <= $span)} {
+    return [list $loads]
+  }
+  # Cut at a share that leaves whole groups of nearly equal size on each side
+  set count [llength $loads]
+  set groups [expr {max(2, ($count + $fanout - 1) / $fanout)}]
+  set cut [expr {max(1, round(double($count) * ($groups / 2) / $groups))}]
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $index $loads]
+  return [concat [scan::split_loads [lrange $sorted 0 [expr {$cut - 1}]] $fanout $span] \
+    [scan::split_loads [lrange $sorted $cut end] $fanout $span]]
+}
