@@ -4,6 +4,9 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] .. lib scan.tcl]
 source [file join [file dirname [info script]] chains.tcl]
 flow::open_stage place [flow::env FLOW_BUILD]/scan.odb
+# Placement and repairs price the power of random inputs, each register's clock
+# pin by its clock (run T25 against T24: 0.72 mW less at full load)
+pnr::price_power
 pnr::skip_noise_cures
 set build [flow::env FLOW_BUILD]
 set reports $build/reports

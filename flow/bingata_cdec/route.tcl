@@ -3,6 +3,9 @@
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
 flow::open_stage route [flow::env FLOW_BUILD]/cts.odb
+# Placement and repairs price the power of random inputs, each register's clock
+# pin by its clock (run T25 against T24: 0.72 mW less at full load)
+pnr::price_power
 pnr::skip_noise_cures
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $clock_wire_layer
