@@ -441,3 +441,157 @@ in the last column says what the run decided.
      - 0
      - 3,255 / 11,683
      - s8_release.rst
+   * - P11
+     - 34affa0, hold padded at missing ends only
+     - cdec_part
+     - GDS and views
+     - +114.6
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 3,241
+     - p11_cells.rst
+   * - P12
+     - P11, setup repair on failing paths (6283392)
+     - cdec_part
+     - GDS and views; power table
+     - +68.8
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 3,242
+     - p11_cells.rst
+   * - P13
+     - P12, slack given for area and power
+     - cdec_part
+     - GDS and views
+     - +58.4
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 3,272
+     - p11_cells.rst
+   * - P14
+     - P11, scan enable tree by location
+     - cdec_part
+     - GDS and views
+     - +79.5
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 3,243
+     - p11_cells.rst
+   * - P15
+     - P14, skew bound 30 ps
+     - cdec_part
+     - GDS and views
+     - +65.4
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 3,245
+     - p11_cells.rst
+   * - T21
+     - 34affa0, scan enable tree; P11's views
+     - bingata_cdec
+     - GDS
+     - +153.4
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 11,687
+     - p11_cells.rst
+   * - T22
+     - T21, setup repair on failing paths
+     - bingata_cdec
+     - GDS
+     - +44.6
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 11,695
+     - p11_cells.rst
+   * - T23
+     - 34affa0; P12's views
+     - bingata_cdec
+     - GDS; power table
+     - +132.1
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 11,726
+     - p11_cells.rst
+   * - T24
+     - 29670e1; P12's views
+     - bingata_cdec
+     - GDS; power table
+     - +152.7
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 11,717
+     - p11_cells.rst
+   * - T25
+     - 61ce2a6; P12's views
+     - bingata_cdec
+     - GDS; power table; sign-off slack, electrical and clocks
+     - +86.7
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 11,693
+     - p11_cells.rst
+   * - T26
+     - 34affa0; S8's views (S8 repeated)
+     - bingata_cdec
+     - GDS
+     - +71.8
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 11,683
+     - p11_cells.rst
+   * - P16
+     - P12, placement and repairs that price power
+     - cdec_part
+     - GDS and views; power table
+     - +79.3 (after routing)
+     - 0
+     - +7.4 (after routing)
+     - 0
+     - 0
+     - 3,236
+     - p11_cells.rst
+   * - T27
+     - T25, 2 % of area for 1 % of power; P12's views
+     - bingata_cdec
+     - GDS; power table
+     - +110.9 (after routing)
+     - 0
+     - +10.2 (after routing)
+     - 0
+     - 0
+     - 11,678
+     - p11_cells.rst
+   * - S9
+     - 61ce2a6
+     - both
+     - make signoff, clean checkout (release 1.2.1)
+     - +68.9 / +86.9 (sign-off)
+     - 0
+     - +6.8 / +9.0 (sign-off)
+     - 0
+     - 0
+     - 3,242 / 11,693
+     - s9_release.rst
