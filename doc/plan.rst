@@ -299,7 +299,7 @@ The left-neighbor loop (predict, then add the residual) closes in one cycle.
 With more than one context the next tile's front end works while the current
 tile's last pixels decode, so no gap opens between tiles. With the three
 contexts of ``cdec_part`` the latency run measures a gap of 0 cycles (runs
-S3, S5 and S8).
+S3, S5, S8 and S9).
 
 Clocks, resets and modes
 ========================
@@ -369,29 +369,35 @@ return paths into ``ret_merge`` needed delay cells, while they had more than
 ``clk`` pin. The lag at SS follows from the partition's insertion *I* at each
 corner, read from its timing views, and from the ratio *r* = 0.64 of the
 top tree's delays at FF and SS. The ratio is a setting of the flow, taken from
-trial trees, and it gave the lag at FF within about 5 ps of the 35 asked for::
+trial trees, and it gave the lag at FF within about 5 ps of the 35 asked for
+there::
 
     lag(SS) = (lag(FF) + r x I(SS) - I(FF)) / r
+
+Run S9's tree came out 9 to 12 ps short of the lag at FF at the clock-tree
+stage and 5 to 8 ps short in the final layout (table below). The top's
+sign-off, which times the paths across the partition pins through the
+partition's views, reads +9.0 ps of hold at FF.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure (run S8)
+   * - Figure (run S9)
      - ``cdec_part``
      - ``bingata_cdec``
    * - Mean ``clk`` insertion at the registers, SS / FF
-     - 139.5 / 95.1 ps (timing views)
-     - 314.2 / 211.6 ps
+     - 139.3 / 94.7 ps (timing views)
+     - 312.9 / 212.0 ps
    * - Partition flops behind the top's register mean, SS / FF
      - -
-     - 45.6 / 35.0 ps designed, 45.4 to 50.6 / 32.5 to 38.9 ps at the clock-tree stage
+     - 46.1 / 35.0 ps designed, 30.3 to 34.5 / 23.2 to 25.9 ps at the clock-tree stage, 36 to 39 / 27 to 30 ps in the final layout
    * - Clock gates, of them copies
      - 363, 253
      - 1,468, 1,037
    * - Clock buffers
      - 78 (12 for register files)
-     - 807 (3 for SRAMs)
+     - 871 (3 for SRAMs)
 
 The memory return register (``mem_ret.beat_data``) gets no designed skew. Its
 hold from the ``mem_ret`` ports costs about 43 ps at FF, two delay cells an
@@ -501,6 +507,15 @@ synchronizer flops and the port transfer flops are not scanned, and no chain
 ends on a synchronizer's first stage. In RTL ``scan_out`` is tied low, and the
 flow swaps in scan flops, stitches the chains by placement, and stitches them
 again along the clock tree once it is built.
+
+The top's ``scan_en`` is buffered by location before design-rule repair:
+leaf buffers (``BUFx6f``) for at most 64 flops within 50 um, whose ``SE``
+pins take 1.02 fF each at SS, and upper buffers for at most 16 of those, until
+the port drives at most four pins. This takes 416 buffers where design-rule
+repair took 815 (runs S9 and S8). In the partition the repair's own tree of
+224 buffers stays: built by location there, the enable moved the placement
+enough that the partition's clock insertion rose to its 150 ps limit (runs
+P14 and P15).
 
 Sizes and margins
 =================
@@ -677,12 +692,12 @@ abstracts.
      - Macros
      - Outline
    * - ``cdec_part``
-     - 16,877 with 5,026 flops, 3,255 um2 in the final layout of run S8
+     - 16,877 with 5,026 flops, 3,242 um2 in the final layout of run S9
      - 1,498 um2 (4 x 8.36 x 28.0 um, 2 x 8.36 x 33.6 um)
      - core 8,820 um2, 115.0 x 76.7 um (1.5 to 1), die 117.2 x 78.8 um,
-       53.9% used in the final layout of run S8
+       53.7% used in the final layout of run S9
    * - ``bingata_cdec`` logic
-     - 44,127 with 22,475 flops, 8,740 um2 (run S8)
+     - 43,976 with 22,475 flops (run S9)
      - 3,511 um2 (2 x 16.72 x 84 um, 16.72 x 42 um)
      - die 287.3 x 250.6 um
 
@@ -702,7 +717,7 @@ top's synthesized netlist must stay under 48,000 cells, 1.5 times the
 32,000 of its limits, which it does.
 
 Layout adds cells for the clock trees, hold and setup repair and port
-buffers. The table gives the final layouts of the release run S8 (``make
+buffers. The table gives the final layouts of the release run S9 (``make
 added-cells`` counts them by class from the final netlists).
 
 .. list-table::
@@ -715,26 +730,29 @@ added-cells`` counts them by class from the final netlists).
      - Added by layout
    * - ``cdec_part``
      - 16,877
-     - 18,589
-     - 610 hold, 78 clock tree, 253 clock gate copies, 467 setup repair,
+     - 18,301
+     - 366 hold, 78 clock tree, 253 clock gate copies, 421 setup repair,
        355 design rule, 413 other
    * - ``bingata_cdec``
-     - 44,127
-     - 51,695
-     - 1,216 hold, 807 clock tree, 1,037 clock gate copies, 1,250 setup
-       repair, 3,093 design rule, 630 other
+     - 43,976
+     - 51,277
+     - 1,218 hold, 871 clock tree, 1,037 clock gate copies, 1,108 setup
+       repair, 416 scan enable tree, 2,263 design rule, 631 other
    * - Block, four partitions and the top
-     - 111,635
-     - 126,051
+     - 111,484
+     - 124,481
      -
 
 The block is larger than the 104,000 cells of the plan (four partitions of
 22,000 and a top of 16,000) because the top holds the return storage
 described above. The clock gate copies (2,049 in the block) keep each level's
 insertion low, as the clock trees above describe. Most of the top's hold cells
-pad the inputs from ``mem_ret`` into the memory return register (1,025), each
+pad the inputs from ``mem_ret`` into the memory return register (1,040 in run S9), each
 of which needs about 43 ps at FF. The scan chains of both levels follow the
 leaves of their clock trees, which keeps the shift paths free of hold cells.
+Hold repair pads only the ends that miss its margin: in the partition,
+padding the ends that met it too had given 244 more delay cells a copy, most
+of them a second or third cell on an input port (run S8 against S9).
 
 The die follows from the partition array and three bands of top logic around
 it:
@@ -854,10 +872,10 @@ each partition's measured full-load power, cells and SRAMs together, as
 is missing, because without it the top would pass with most of its load absent.
 ``make macro_power`` writes the figure from the partition's latest sign-off
 report, as its cells' full-load power plus 7.8 mW for its register files
-(17.253 mW in run S8), and refuses a report that did not judge the current
+(17.228 mW in run S9), and refuses a report that did not judge the current
 partition GDS. The own check ``ir_drop`` adds the top's drop at each partition
 copy to the partition's own worst drop, scales the sum to 1.25 times full load
-and holds each rail to 3%. Run S8 gives 2.08% on VDD and 1.67% on VSS.
+and holds each rail to 3%. Run S9 gives 2.07% on VDD and 1.66% on VSS.
 
 .. list-table::
    :header-rows: 1
@@ -872,8 +890,8 @@ and holds each rail to 3%. Run S8 gives 2.08% on VDD and 1.67% on VSS.
    * - Block
      - about 93 mW, 1.4 W/mm2
 
-The top's sign-off in run S8 measures 115.0 mW at TT on the workload, with
-each partition copy counted at its own 17.253 mW, and the power table gives
+The top's sign-off in run S9 measures 115.5 mW at TT on the workload, with
+each partition copy counted at its own 17.228 mW, and the power table gives
 each level's share on the three workloads.
 
 Full-load power
@@ -882,32 +900,32 @@ Full-load power
 The power table counts each level's cells over the full-load window at TT on
 sign-off's parasitics, and each SRAM and register file at the figure above
 while one of its enables is asserted. ``make power_breakdown`` splits the
-cells' figure by class, by unit and by clock gate. In run S8 the block draws
-106.53 mW at full load, of which 39.40 mW are the SRAMs and register files.
+cells' figure by class, by unit and by clock gate. In run S9 the block draws
+107.01 mW at full load, of which 39.40 mW are the SRAMs and register files.
 
 .. list-table::
    :header-rows: 1
    :widths: 46 18 18 18
 
-   * - Cells at full load, run S8 (mW)
+   * - Cells at full load, run S9 (mW)
      - Top
      - One partition
      - Target of release 1.2
    * - Clock tree, root gates, inferred gates and their copies
-     - 9.23
+     - 9.75
      - 2.18
      -
    * - Register clock pins
-     - 3.71
+     - 3.69
      - 2.18
      -
    * - Registers otherwise, logic and repair cells
-     - 16.62
-     - 4.96
+     - 16.71
+     - 4.92
      -
    * - All cells
-     - 29.55
-     - 9.32 (``u_part0``)
+     - 30.16
+     - 9.27 (``u_part0``)
      - top at most 29.0, each partition no higher than in run S5
 
 A register's clock pins are its power with every other pin held. The top's
@@ -917,7 +935,10 @@ small at the leaves and its gate copies clock up to 24 flops each. The top's
 load; its entry, slot and fill registers only when written. The return skid
 register is loaded only when the output register can't take a beat, so it
 stays idle while the return flows. Release 1.2's targets of 105.0 mW for the
-block and 29.0 mW for the top's cells are missed by 1.53 and 0.55 mW.
+block and 29.0 mW for the top's cells are missed by 2.01 and 1.16 mW in run
+S9 (1.53 and 0.55 mW in run S8). The top's cells move by up to 1.7 mW
+between layouts that differ only in the partition's views, through the wire
+of the top's clock tree (runs T23 and T26).
 
 Clock gating
 ------------
@@ -1140,7 +1161,7 @@ Mutants that change no output
 -----------------------------
 
 Four mutants of the sign-off command's default draw survive the bench
-(runs S3, S5 and S8). None of them changes an output under any input sequence
+(runs S3, S5, S8 and S9). None of them changes an output under any input sequence
 that the interface allows, but the command's proof did not decide them, so
 they stay counted as survivors. The reasons follow from the RTL, and no run of
 the bench is meant to catch them.
