@@ -584,6 +584,14 @@ while the FIFO can deliver one per cycle, so a run of beats to one partition
 builds a backlog. Without waiting entries the FIFO head would stall on a busy
 fill bus, credits would run out and the other fill buses would stand idle.
 
+The waiting entries of all four slices take the FIFO head beat through one
+gate, which passes it only in a cycle in which some slice queues a beat and
+holds it at zero otherwise. At full load a waiting entry is written in few
+cycles, but without the gate the data pins of all eight entries (4,136 flops)
+followed the head beat in every cycle: 0.91 mW in run S8, while their clock
+pins drew 0.001 mW. The gate is 517 cells, shared by the slices, against
+2,068 for a gate in each slice.
+
 Note that full load leaves no headroom. Four partitions need exactly one sector
 per cycle, which is the memory return's peak, so a return slot lost at the FIFO
 head is never recovered, and each loss eats into the few cycles of data that

@@ -169,6 +169,16 @@ module cdec_mem_ret
 
   assign busy = beat_valid || count != '0 || credits_owed != '0 || mem_ret_credit || grant_initial;
 
+  // Beat for the waiting banks of the fill slices
+  // Each slice's two waiting banks take the head beat, but at full load a bank
+  // is written in few cycles. The beat reaches their data pins only in a cycle
+  // in which some slice queues it, so that those pins don't follow the head
+  // beat in every other cycle.
+  logic [3:0]   queue_pushes;
+  logic [516:0] queue_beat;
+
+  assign queue_beat = queue_pushes != 4'd0 ? {head_id[4:0], head_data} : '0;
+
   // Fill buses, one slice per partition clock
   // Two beats can wait behind the one on the bus, because a fabric that
   // reorders within 8 positions can bring three beats for one partition in a
@@ -201,10 +211,11 @@ module cdec_mem_ret
     // Queue a beat that can't go onto the bus at once
     assign queue_push = push && (send_high || waiting_count != 2'd0);
     assign queue_pop = start && waiting_count != 2'd0;
+    assign queue_pushes[p] = queue_push;
 
     always_ff @(posedge fill_clk[p]) begin
       if (queue_push) begin
-        waiting[waiting_write] <= {head_id[4:0], head_data};
+        waiting[waiting_write] <= queue_beat;
       end
     end
 
