@@ -88,10 +88,10 @@ proc pnr::repair_setup_few {setup_margin} {
 }
 
 # Price the power of random inputs in placement and repair
-# The steps then weigh 1 % of power as 1 % of area, with each register's clock pin
+# The steps then weigh 1 % of power as 2 % of area, with each register's clock pin
 # priced by its clock, and placement lines registers up for their clock. The setting
 # ends with the session, so each stage sets it again.
 proc pnr::price_power {} {
   set_power_test -vectorless
-  set_opt_config -area_per_power 1
+  set_opt_config -area_per_power 2
 }
