@@ -1,5 +1,5 @@
-P11 to P16 and T21 to T27: the block's cell count, and the top's spread
-=======================================================================
+P11 to P16 and T21 to T29: the block's cell count, the top's spread, and a gate on the fill entries
+===================================================================================================
 
 Release 1.2 (run S8) missed three of its targets: the block held 126,051
 placed cells against S5's 125,927, the power table read 106.53 mW at full load
@@ -82,7 +82,30 @@ Two more attempts on power
   power): 0.18 mW less for the top's cells than T25 (29.98 mW, block
   106.83 mW), 382 cells fewer and +110.9 ps of setup at SS in the flow after
   routing, but 321.0 ps of insertion against T25's 309.1. The gain lies
-  inside the spread below, and was not worth a second release run.
+  inside the spread below; the weight was taken up again with the gate
+  below (T29).
+
+A gate on the fill slices' waiting entries
+------------------------------------------
+
+S8's breakdown, taken apart register by register, gives 0.906 mW to the 4,136
+flops of ``mem_ret``'s waiting entries (two of 517 bits in each fill slice),
+of which 0.001 mW is on their clock pins: at full load the entries are
+written in few cycles, but their data pins follow the FIFO head beat in every
+cycle. One gate of 517 cells, shared by the four slices, now passes the head
+beat to the entries only in a cycle in which some slice queues it (commit
+be22661). The testbench passes unchanged.
+
+- T28, S9's flow with the gate: the top's cells draw 28.96 mW at full load
+  and the block 105.80 mW, against S9's 30.16 and 107.01 mW, although its
+  clock network drew 0.13 mW more. But its tree came out with 340.3 ps of
+  insertion in the flow, over the 330 ps target, and +4.5 ps of hold at FF
+  in the flow.
+- T29, T28 with 2 % of area for 1 % of power, as T27: 296.9 ps of insertion,
+  51,683 cells, +101.4 ps of setup at SS and +5.6 ps of hold at FF (the same
+  with the fast corner alone, as sign-off times it), and 29.66 mW for the
+  top's cells, 106.51 mW for the block. Its clock network drew 19.26 mW, the
+  most of these runs but T23's.
 
 The top's spread
 ----------------
@@ -242,6 +265,22 @@ and its power.
      - 321.0
      - 816, 80,063
      - 29.98, 106.83
+   * - T28
+     - T25, and the gate on the fill entries
+     - P12
+     - 51,788
+     - +68.9 / +4.5
+     - 340.3
+     - 1,014, 76,860
+     - 28.96, 105.80
+   * - T29
+     - T28, with 2 % of area for 1 % of power
+     - P12
+     - 51,683
+     - +101.4 / +5.6
+     - 296.9
+     - 1,090, 77,703
+     - 29.66, 106.51
 
 The flow's setup and hold here are those of its final timing report, which
 loads both corners in one session; T25's sign-off slack check read +86.9 ps

@@ -595,3 +595,25 @@ in the last column says what the run decided.
      - 0
      - 3,242 / 11,693
      - s9_release.rst
+   * - T28
+     - 61ce2a6 and the gate on the fill entries; P12's views
+     - bingata_cdec
+     - GDS; power table
+     - +68.9
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 11,651
+     - p11_cells.rst
+   * - T29
+     - 71e2a6f; P12's views
+     - bingata_cdec
+     - GDS; power table
+     - +101.4
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 11,699
+     - p11_cells.rst
