@@ -1,4 +1,4 @@
-P11 to P16 and T21 to T29: the block's cell count, the top's spread, and a gate on the fill entries
+P11 to P16 and T21 to T30: the block's cell count, the top's spread, and a gate on the fill entries
 ===================================================================================================
 
 Release 1.2 (run S8) missed three of its targets: the block held 126,051
@@ -106,6 +106,62 @@ be22661). The testbench passes unchanged.
   with the fast corner alone, as sign-off times it), and 29.66 mW for the
   top's cells, 106.51 mW for the block. Its clock network drew 19.26 mW, the
   most of these runs but T23's.
+
+The top's clock tree buffers
+----------------------------
+
+In run S10 (``s10_power_breakdown.rst``) the top's clock tree buffers draw
+7.82 mW of the top's 29.66 mW, the largest class. The tree builder's report
+at the clock-tree stage gives 782 leaf buffers for the ``clk`` tree, and a
+count of S10's tree by driver (a script on the stage's database, not
+committed) finds 809 buffers that drive only gate copies and registers: 167
+of them drive one load and 350 drive two to four, against a register leaf of
+13 to 16 flops under each gate copy. Of the 253 tree buffers with a single
+load, 191 stand within 5 um of their load and 20 um of their driver, and 81
+drive an ``ICGx8DC`` copy, whose clock pin takes 5.7 fF against 2.1 fF for
+the smaller copies. They balance the tree rather than carry wire. Three trees
+were built on S10's placement with only the tree step's settings changed, and
+judged at that stage (runs T30a to T30c):
+
+.. list-table:: Tree step on S10's placement (flow figures after the stage)
+   :header-rows: 1
+   :widths: 34 12 12 14 14
+
+   * - Run
+     - Buffers built for ``clk``
+     - Leaf buffers
+     - Tree wire (um)
+     - Insertion at SS (ps)
+   * - S10 (skew bound 30 ps)
+     - 929
+     - 782
+     - 77,703
+     - 308.8
+   * - T30a, skew bound 45 ps
+     - 990
+     - 826
+     - 77,347
+     - 318.3
+   * - T30b, sink clusters of up to 32 within 100 um
+     - 1,201
+     - 1,010
+     - 79,097
+     - 360.2
+   * - T30c, both
+     - 857
+     - 731
+     - 78,036
+     - 375.4
+
+A looser skew bound built more buffers, not fewer, and larger clusters built
+more levels: every variant came out with more insertion than S10's, two of
+them over the 330 ps target, and none was taken on. A fourth probe sized
+each of S10's tree buffers down as far as its loads' arrivals moved by at
+most 2 ps at either corner: 68 of 826 buffers took a smaller size (67
+``BUFx16f`` to ``BUFx12f``), and the clock group's power fell by 0.11 mW in
+the router's power report at SS with its default activity. The sizes that the builder gives
+follow the delays that it balances, so little is left to take back that way.
+None of the four went further than the tree step.
 
 The top's spread
 ----------------
@@ -297,7 +353,14 @@ top, and came out as they did, figure for figure: with 4 x 18,301 + 51,277
 cells the block holds 124,481 placed cells, under S5's 125,927 and under the
 125,000 goal. Its full-load power, 107.01 mW, is 0.48 mW over S8's: the
 partitions draw 0.13 mW less and the top's cells 0.61 mW more, of which
-0.47 mW is in the top's tree buffers (above). Both power targets stay missed.
+0.47 mW is in the top's tree buffers (above).
+
+Release 1.2.2 (run S10, ``s10_release.rst``) takes P12's partition and T29's
+top with the gate on the fill entries, and came out as they did, figure for
+figure: 4 x 18,301 + 51,683 = 124,887 placed cells, still under the 125,000
+goal, and 106.51 mW at full load, of which 29.66 mW in the top's cells, 0.50
+mW under release 1.2.1 and 0.02 mW under release 1.2. Both power targets
+stay missed.
 
 What limits the power targets
 -----------------------------
@@ -305,9 +368,11 @@ What limits the power targets
 - The top's cells: its clock tree wire, which moves by up to 6,100 um
   (0.6 mW) between runs that differ only in the partition's views or in the
   scan enable's buffers; the attempts of T16 to T20 on its copies and
-  thresholds; and the waiting banks of ``mem_ret``, whose data pins draw
-  0.91 mW while their clocks are off. Gating those pins takes 2,068 cells,
-  which the cell target does not leave.
+  thresholds; and the tree builder's balancing buffers, which looser bounds
+  and larger clusters did not take out (T30a to T30c). The waiting banks of
+  ``mem_ret`` now take the head beat only in cycles that queue it (0.94 mW
+  less in the top's registers, S10 against S9), with 517 cells where a gate
+  for each bank would take 2,068.
 - The partitions: their power is in a datapath whose registers switch in
   every cycle at full load (``u_extract`` 3.5 mW and ``u_predict`` 1.4 mW of
   each copy's 9.3 mW in S8). The tree trials of P2 to P8 in T16 to T20 and

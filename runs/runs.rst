@@ -617,3 +617,47 @@ in the last column says what the run decided.
      - 0
      - 11,699
      - p11_cells.rst
+   * - S10
+     - 11dde68
+     - both
+     - make signoff, clean checkout (release 1.2.2)
+     - +68.9 / +101.4 (sign-off)
+     - 0
+     - +6.8 / +5.6 (sign-off)
+     - 0
+     - 0
+     - 3,242 / 11,699
+     - s10_release.rst
+   * - T30a
+     - 11dde68, clock tree skew bound 45 ps; S10's placement
+     - bingata_cdec
+     - clock tree
+     - +38.5
+     - 0
+     - -45.3 (before hold repair)
+     - -
+     - -
+     - -
+     - p11_cells.rst
+   * - T30b
+     - 11dde68, sink clusters of up to 32 within 100 um; S10's placement
+     - bingata_cdec
+     - clock tree
+     - +27.2
+     - 0
+     - -49.7 (before hold repair)
+     - -
+     - -
+     - -
+     - p11_cells.rst
+   * - T30c
+     - T30a and T30b together; S10's placement
+     - bingata_cdec
+     - clock tree
+     - +46.4
+     - 0
+     - -51.4 (before hold repair)
+     - -
+     - -
+     - -
+     - p11_cells.rst

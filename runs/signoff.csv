@@ -4,19 +4,19 @@ bingata_cdec,bench_return_gbps,57.61
 bingata_cdec,bench_tile_gap_cycles,0
 bingata_cdec,bench_window_end_ns,9601.56
 bingata_cdec,bench_window_start_ns,6185.5
-bingata_cdec,cell_area_um2,11692.8
+bingata_cdec,cell_area_um2,11698.7
 bingata_cdec,core_area_um2,68931.4
 bingata_cdec,die_area_um2,71980.9
 bingata_cdec,excepted_endpoints,3456
 bingata_cdec,exceptions,8
-bingata_cdec,hold_slack_ns,0.009039
+bingata_cdec,hold_slack_ns,0.005582
 bingata_cdec,max_delays_ns,16.111
 bingata_cdec,period_ns,1.111
-bingata_cdec,power_mw,115.538
-bingata_cdec,setup_slack_ns,0.086925
-bingata_cdec,synth_cells,43976
+bingata_cdec,power_mw,114.929
+bingata_cdec,setup_slack_ns,0.101418
+bingata_cdec,synth_cells,44594
 bingata_cdec,timed_endpoints,146259
-bingata_cdec,wire_length_um,803956
+bingata_cdec,wire_length_um,809211
 cdec_part,bench_first_quad_cycles,26
 cdec_part,bench_return_gbps,57.61
 cdec_part,bench_tile_gap_cycles,0
