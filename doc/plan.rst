@@ -299,7 +299,7 @@ The left-neighbor loop (predict, then add the residual) closes in one cycle.
 With more than one context the next tile's front end works while the current
 tile's last pixels decode, so no gap opens between tiles. With the three
 contexts of ``cdec_part`` the latency run measures a gap of 0 cycles (runs
-S3, S5, S8 and S9).
+S3, S5, S8, S9 and S10).
 
 Clocks, resets and modes
 ========================
@@ -374,30 +374,30 @@ there::
 
     lag(SS) = (lag(FF) + r x I(SS) - I(FF)) / r
 
-Run S9's tree came out 9 to 12 ps short of the lag at FF at the clock-tree
-stage and 5 to 8 ps short in the final layout (table below). The top's
+Run S10's tree came out 3 to 8 ps short of the lag at FF at the clock-tree
+stage and 2 to 8 ps short in the final layout (table below). The top's
 sign-off, which times the paths across the partition pins through the
-partition's views, reads +9.0 ps of hold at FF.
+partition's views, reads +5.6 ps of hold at FF, on a path inside the top.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure (run S9)
+   * - Figure (run S10)
      - ``cdec_part``
      - ``bingata_cdec``
    * - Mean ``clk`` insertion at the registers, SS / FF
      - 139.3 / 94.7 ps (timing views)
-     - 312.9 / 212.0 ps
+     - 300.2 / 204.1 ps
    * - Partition flops behind the top's register mean, SS / FF
      - -
-     - 46.1 / 35.0 ps designed, 30.3 to 34.5 / 23.2 to 25.9 ps at the clock-tree stage, 36 to 39 / 27 to 30 ps in the final layout
+     - 46.1 / 35.0 ps designed, 37.5 to 43.4 / 26.8 to 32.3 ps at the clock-tree stage, 37.2 to 44.8 / 26.9 to 32.6 ps in the final layout
    * - Clock gates, of them copies
      - 363, 253
      - 1,468, 1,037
    * - Clock buffers
      - 78 (12 for register files)
-     - 871 (3 for SRAMs)
+     - 1,093 (3 for SRAMs)
 
 The memory return register (``mem_ret.beat_data``) gets no designed skew. Its
 hold from the ``mem_ret`` ports costs about 43 ps at FF, two delay cells an
@@ -512,7 +512,7 @@ The top's ``scan_en`` is buffered by location before design-rule repair:
 leaf buffers (``BUFx6f``) for at most 64 flops within 50 um, whose ``SE``
 pins take 1.02 fF each at SS, and upper buffers for at most 16 of those, until
 the port drives at most four pins. This takes 416 buffers where design-rule
-repair took 815 (runs S9 and S8). In the partition the repair's own tree of
+repair took 815 (runs S9 and S8), and 409 in run S10. In the partition the repair's own tree of
 224 buffers stays: built by location there, the enable moved the placement
 enough that the partition's clock insertion rose to its 150 ps limit (runs
 P14 and P15).
@@ -590,7 +590,8 @@ holds it at zero otherwise. At full load a waiting entry is written in few
 cycles, but without the gate the data pins of all eight entries (4,136 flops)
 followed the head beat in every cycle: 0.91 mW in run S8, while their clock
 pins drew 0.001 mW. The gate is 517 cells, shared by the slices, against
-2,068 for a gate in each slice.
+2,068 for a gate in each slice. In run S10 the top's registers draw 0.94 mW
+less at full load than in run S9, which had no gate.
 
 Note that full load leaves no headroom. Four partitions need exactly one sector
 per cycle, which is the memory return's peak, so a return slot lost at the FIFO
@@ -700,12 +701,12 @@ abstracts.
      - Macros
      - Outline
    * - ``cdec_part``
-     - 16,877 with 5,026 flops, 3,242 um2 in the final layout of run S9
+     - 16,877 with 5,026 flops, 3,242 um2 in the final layout of run S10
      - 1,498 um2 (4 x 8.36 x 28.0 um, 2 x 8.36 x 33.6 um)
      - core 8,820 um2, 115.0 x 76.7 um (1.5 to 1), die 117.2 x 78.8 um,
-       53.7% used in the final layout of run S9
+       53.7% used in the final layout of run S10
    * - ``bingata_cdec`` logic
-     - 43,976 with 22,475 flops (run S9)
+     - 44,594 with 22,475 flops (run S10)
      - 3,511 um2 (2 x 16.72 x 84 um, 16.72 x 42 um)
      - die 287.3 x 250.6 um
 
@@ -725,7 +726,7 @@ top's synthesized netlist must stay under 48,000 cells, 1.5 times the
 32,000 of its limits, which it does.
 
 Layout adds cells for the clock trees, hold and setup repair and port
-buffers. The table gives the final layouts of the release run S9 (``make
+buffers. The table gives the final layouts of the release run S10 (``make
 added-cells`` counts them by class from the final netlists).
 
 .. list-table::
@@ -742,20 +743,21 @@ added-cells`` counts them by class from the final netlists).
      - 366 hold, 78 clock tree, 253 clock gate copies, 421 setup repair,
        355 design rule, 413 other
    * - ``bingata_cdec``
-     - 43,976
-     - 51,277
-     - 1,218 hold, 871 clock tree, 1,037 clock gate copies, 1,108 setup
-       repair, 416 scan enable tree, 2,263 design rule, 631 other
+     - 44,594
+     - 51,683
+     - 1,189 hold, 1,093 clock tree, 1,037 clock gate copies, 1,954 setup
+       repair (1,291 synthesis cells rebuilt), 409 scan enable tree, 2,075
+       design rule, 623 other
    * - Block, four partitions and the top
-     - 111,484
-     - 124,481
+     - 112,102
+     - 124,887
      -
 
 The block is larger than the 104,000 cells of the plan (four partitions of
 22,000 and a top of 16,000) because the top holds the return storage
 described above. The clock gate copies (2,049 in the block) keep each level's
 insertion low, as the clock trees above describe. Most of the top's hold cells
-pad the inputs from ``mem_ret`` into the memory return register (1,040 in run S9), each
+pad the inputs from ``mem_ret`` into the memory return register (994 in run S10), each
 of which needs about 43 ps at FF. The scan chains of both levels follow the
 leaves of their clock trees, which keeps the shift paths free of hold cells.
 Hold repair pads only the ends that miss its margin: in the partition,
@@ -880,10 +882,10 @@ each partition's measured full-load power, cells and SRAMs together, as
 is missing, because without it the top would pass with most of its load absent.
 ``make macro_power`` writes the figure from the partition's latest sign-off
 report, as its cells' full-load power plus 7.8 mW for its register files
-(17.228 mW in run S9), and refuses a report that did not judge the current
+(17.228 mW in runs S9 and S10), and refuses a report that did not judge the current
 partition GDS. The own check ``ir_drop`` adds the top's drop at each partition
 copy to the partition's own worst drop, scales the sum to 1.25 times full load
-and holds each rail to 3%. Run S9 gives 2.07% on VDD and 1.66% on VSS.
+and holds each rail to 3%. Run S10 gives 2.07% on VDD and 1.67% on VSS.
 
 .. list-table::
    :header-rows: 1
@@ -898,7 +900,7 @@ and holds each rail to 3%. Run S9 gives 2.07% on VDD and 1.66% on VSS.
    * - Block
      - about 93 mW, 1.4 W/mm2
 
-The top's sign-off in run S9 measures 115.5 mW at TT on the workload, with
+The top's sign-off in run S10 measures 114.9 mW at TT on the workload, with
 each partition copy counted at its own 17.228 mW, and the power table gives
 each level's share on the three workloads.
 
@@ -908,31 +910,31 @@ Full-load power
 The power table counts each level's cells over the full-load window at TT on
 sign-off's parasitics, and each SRAM and register file at the figure above
 while one of its enables is asserted. ``make power_breakdown`` splits the
-cells' figure by class, by unit and by clock gate. In run S9 the block draws
-107.01 mW at full load, of which 39.40 mW are the SRAMs and register files.
+cells' figure by class, by unit and by clock gate. In run S10 the block draws
+106.51 mW at full load, of which 39.40 mW are the SRAMs and register files.
 
 .. list-table::
    :header-rows: 1
    :widths: 46 18 18 18
 
-   * - Cells at full load, run S9 (mW)
+   * - Cells at full load, run S10 (mW)
      - Top
      - One partition
      - Target of release 1.2
    * - Clock tree, root gates, inferred gates and their copies
-     - 9.75
+     - 10.43
      - 2.18
      -
    * - Register clock pins
-     - 3.69
+     - 3.70
      - 2.18
      -
    * - Registers otherwise, logic and repair cells
-     - 16.71
+     - 15.53
      - 4.92
      -
    * - All cells
-     - 30.16
+     - 29.66
      - 9.27 (``u_part0``)
      - top at most 29.0, each partition no higher than in run S5
 
@@ -943,10 +945,10 @@ small at the leaves and its gate copies clock up to 24 flops each. The top's
 load; its entry, slot and fill registers only when written. The return skid
 register is loaded only when the output register can't take a beat, so it
 stays idle while the return flows. Release 1.2's targets of 105.0 mW for the
-block and 29.0 mW for the top's cells are missed by 2.01 and 1.16 mW in run
-S9 (1.53 and 0.55 mW in run S8). The top's cells move by up to 1.7 mW
+block and 29.0 mW for the top's cells are missed by 1.51 and 0.66 mW in run
+S10 (2.01 and 1.16 mW in run S9, 1.53 and 0.55 mW in run S8). The top's cells move by up to 1.7 mW
 between layouts that differ only in the partition's views, through the wire
-of the top's clock tree (runs T23 and T26).
+and buffers of the top's clock tree (runs T23, T26 and T28 against T29).
 
 Clock gating
 ------------
@@ -1169,7 +1171,7 @@ Mutants that change no output
 -----------------------------
 
 Four mutants of the sign-off command's default draw survive the bench
-(runs S3, S5, S8 and S9). None of them changes an output under any input sequence
+(runs S3, S5, S8, S9 and S10). None of them changes an output under any input sequence
 that the interface allows, but the command's proof did not decide them, so
 they stay counted as survivors. The reasons follow from the RTL, and no run of
 the bench is meant to catch them.
