@@ -373,6 +373,22 @@ What limits the power targets
   ``mem_ret`` now take the head beat only in cycles that queue it (0.94 mW
   less in the top's registers, S10 against S9), with 517 cells where a gate
   for each bank would take 2,068.
+- The top's registers that remain: S10's per-cell power, grouped by register
+  name, gives the data side (the register's power less that of its clock
+  pins) of the 5,200 flops of ``mem_ret``'s return FIFO as 1.55 mW and of the
+  4,096 flops of ``ret_merge``'s quad slots as 1.32 mW. Both are written one
+  entry or one pixel group at a time, while the data pins of every entry or
+  group follow the beat or pixel register in every cycle at full load, as the
+  waiting entries did. A gated copy of the beat for each half of the FIFO,
+  and of each partition's pixel register for each of its two slots, would
+  take about 1,034 and 1,024 cells. At the waiting entries' figure of about
+  0.22 uW a flop whose data pins follow a bus, the unwritten entries and
+  groups draw about 1.03 and 0.79 mW, and the halves would save about 0.5 and
+  0.4 mW. Both together might bring the top's cells under 29.0 mW, but not
+  the block under 105.0 mW, and their 2,058 cells would take the block over
+  release 1.2's bound of 125,927 cells (S10 holds 124,887); the FIFO's alone
+  would leave 6 cells of that bound before layout and miss both power
+  targets. Neither was built.
 - The partitions: their power is in a datapath whose registers switch in
   every cycle at full load (``u_extract`` 3.5 mW and ``u_predict`` 1.4 mW of
   each copy's 9.3 mW in S8). The tree trials of P2 to P8 in T16 to T20 and
