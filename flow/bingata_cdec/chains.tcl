@@ -95,7 +95,7 @@ proc chains::order {flops slices bands end_points} {
 proc chains::scan_flops {cell_pattern} {
     set flops [dict create clk {} cfg_clk {}]
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match $cell_pattern [[$inst getMaster] getName]]} {
+        if {![string match $cell_pattern [[$inst getMaster] getName]] || [flow::is_spare $inst]} {
             continue
         }
         set port [chains::clock_port $inst]

@@ -87,6 +87,9 @@ foreach inst [$block getInsts] {
 }
 puts "clock: [expr {[llength $sram_clocks] / 2}] SRAM clock pins set aside"
 
+flow::step "take the spare flops off the clock"
+spares::detach_flops
+
 flow::step "split the clock gates"
 # A gate that synthesis inferred for a wide register drives flops across a whole band.
 # Copies beside each group of flops clock them directly, which takes the leaf level and
@@ -118,6 +121,8 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_cts_config -tree_buf $clock_trunk_buffers
 pnr::clock_tree $clock_max_skew $clock_buffers $clock_root_buffer 1
 report_cts -out_file $reports/cts.rpt
+spares::hang_flops
+spares::hold_flops
 
 flow::step "hang the SRAMs on the register tree"
 # Walk down from the SRAM's old net through the tree's buffers, but not through further
@@ -353,6 +358,7 @@ detailed_placement
 check_placement
 estimate_parasitics -placement
 
+flow::check_spares
 flow::check_constrained
 flow::check_macros $macro_orients
 flow::check_supplies

@@ -26,6 +26,7 @@ flow::step "measure the root gates' enable flops"
 set distance [clocks::report_enable_flops $root_gate_pattern $build/reports/root_gates.rpt]
 puts [format "figure root_gate_enable_max_um %.1f" $distance]
 
+flow::check_spares
 flow::check_constrained
 flow::check_macros $macro_orients
 flow::check_supplies

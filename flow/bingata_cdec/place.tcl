@@ -11,6 +11,36 @@ pnr::skip_noise_cures
 set build [flow::env FLOW_BUILD]
 set reports $build/reports
 file mkdir $reports
+set block [ord::get_db_block]
+
+flow::step "place the spare groups"
+# The bands and channels follow from where the partitions stand. The flops start on
+# the clk port and move to a gated leaf before the tree is built.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+lassign [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {expr {double($value) / $dbu}}] \
+    core_lx core_ly core_ux core_uy
+set part_xs {}
+set part_ys {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $partition_master} {
+        set box [$inst getBBox]
+        lappend part_xs [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]
+        lappend part_ys [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]
+    }
+}
+lassign [lsort -real -unique $part_xs] array_lx west_ux east_lx array_ux
+lassign [lsort -real -unique $part_ys] array_ly south_uy north_ly array_uy
+set regions [dict create \
+    south [list $core_lx $core_ly $core_ux $array_ly] \
+    north [list $core_lx $array_uy $core_ux $core_uy] \
+    west [list $core_lx $array_ly $array_lx $array_uy] \
+    row_channel [list $array_lx $south_uy $array_ux $north_ly] \
+    column_channel [list $west_ux $array_ly $east_lx $array_uy]]
+set anchors [concat [spares::lattice $spare_lattice $regions] $spare_anchors]
+spares::insert $anchors [[$block findBTerm clk] getNet] $reports/spares.rpt
+global_connect
+flow::check_spares
 
 flow::step "global placement"
 # Units are held in their bands by region, so the density is that of a full band after
@@ -22,7 +52,6 @@ flow::step "global placement"
 global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 
 flow::step "stitch the scan chains"
-set block [ord::get_db_block]
 # Chains are stitched by location here, and again along the clock tree once it is built
 set flops [chains::scan_flops $scan_cell_pattern]
 set targets [chains::partition_targets $scan_core_chains]
@@ -138,6 +167,7 @@ puts $band_report $channel_line
 puts "figure $channel_line"
 close $band_report
 
+flow::check_spares
 flow::check_constrained
 flow::check_macros $macro_orients
 flow::check_supplies

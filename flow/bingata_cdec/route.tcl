@@ -106,6 +106,8 @@ if {$violations || $opens} {
 flow::save routed 1
 file delete $build/routed_failed.odb $build/routed_failed.def
 
+flow::check_spares
+
 flow::step "time the routed top"
 flow::extract
 flow::read_constraints [flow::env FLOW_SDC]

@@ -65,6 +65,23 @@ set scan_enable_fanout 16
 set scan_enable_levels {{BUFx6f_ASAP7_75t_R 64 50} {BUFx12f_ASAP7_75t_R 16 1000}}
 set scan_enable_root 4
 
+# Spare cells
+# Lattices over the bands and channels keep every register within 30 um of a group.
+# Seven more stand by the control of clock_ctrl, dispatch, mem_req, mem_ret, ret_merge
+# and meta_cache, at the places of its root gates and state registers in run S10.
+set spare_lattice {{south 9 2} {north 9 1} {west 1 6} {row_channel 8 1} {column_channel 1 4}}
+set spare_anchors {
+  clock_ctrl_mem_ret 146.0 38.0
+  clock_ctrl_ret_merge 158.0 214.0
+  clock_ctrl_dispatch 94.0 137.0
+  mem_req 116.0 138.0
+  dispatch_tile_req 35.0 179.0
+  meta_cache 55.0 41.0
+  clock_ctrl_meta_cache 35.0 74.0
+}
+set spare_distance_max 35
+set spare_distance_p95 26
+
 # Placement
 # The placer's own repairs are undone, so the cells of a band take about 4% less area
 # than in run S3. The density falls from 0.70 to keep the routing room between them.

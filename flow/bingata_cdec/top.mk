@@ -6,7 +6,7 @@ TOP_RTL := rtl/common/cdec_pkg.sv \
   $(sort $(wildcard rtl/top/*.sv))
 TOP_SDC := constraints/bingata_cdec/bingata_cdec.sdc
 TOP_MACROS := fakeram_256x128 fakeram_256x64
-TOP_SETUP := flow/lib/flow.tcl flow/bingata_cdec/setup.tcl flow/lib/asap7.mk tools/tools.mk
+TOP_SETUP := flow/lib/flow.tcl flow/lib/spares.tcl flow/bingata_cdec/setup.tcl flow/lib/asap7.mk tools/tools.mk
 
 # Partition views, from the partition's own flow unless a folder is named
 PART_VIEWS ?= $(BUILD)/cdec_part

@@ -16,6 +16,9 @@ flow::step "take the register-file clock pins off the tree"
 set macro_clocks [clocks::detach_macros $macro_clock_pins]
 puts "clock: [expr {[llength $macro_clocks] / 2}] register-file clock pins set aside"
 
+flow::step "take the spare flops off the clock"
+spares::detach_flops
+
 flow::step "split the clock gates"
 # Each gate then drives its flops without leaf buffers, which takes a level out of
 # the tree. The root gate is set to its largest SLVT size beforehand and kept there,
@@ -40,6 +43,8 @@ flow::step "build the clock tree"
 set_wire_rc -clock -layer $clock_wire_layer
 pnr::clock_tree $clock_max_skew $clock_buffers
 report_cts -out_file $reports/cts.rpt
+spares::hang_flops
+spares::hold_flops
 
 flow::step "hang the register files on the register tree"
 # A register file takes 50 ps of hold on every input, so it is clocked ahead of the
@@ -59,7 +64,7 @@ flow::step "stitch the scan chains along the clock tree"
 # placement stage had most of them on different branches.
 set flops [dict create]
 foreach inst [$block getInsts] {
-  if {[string match $scan_cell_pattern [[$inst getMaster] getName]]} {
+  if {[string match $scan_cell_pattern [[$inst getMaster] getName]] && ![flow::is_spare $inst]} {
     dict set flops [$inst getName] 1
   }
 }
@@ -148,6 +153,7 @@ detailed_placement
 check_placement
 estimate_parasitics -placement
 
+flow::check_spares
 flow::check_constrained
 flow::check_supplies
 flow::report_figures cts

@@ -123,6 +123,8 @@ if {$violations || $opens} {
 flow::save eco 1
 file delete $build/eco_failed.odb $build/eco_failed.def
 
+flow::check_spares
+
 flow::step "time the changed partition"
 flow::extract
 flow::report_slack "after the ECO"

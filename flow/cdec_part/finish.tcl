@@ -22,5 +22,6 @@ flow::step "measure the root gates' enable flops"
 set distance [clocks::report_enable_flops $root_gate_pattern $build/reports/root_gates.rpt]
 puts [format "figure root_gate_enable_max_um %.1f" $distance]
 
+flow::check_spares
 flow::check_constrained
 flow::report_figures final

@@ -6,7 +6,7 @@ PART_RTL := rtl/common/cdec_pkg.sv \
   $(sort $(wildcard rtl/part/*.sv))
 PART_SDC := constraints/cdec_part/cdec_part.sdc
 PART_MACROS := fakeregfile_64x64 fakeregfile_128x64
-PART_SETUP := flow/lib/flow.tcl flow/cdec_part/setup.tcl flow/lib/asap7.mk tools/tools.mk tools/pnr_hooks.tcl
+PART_SETUP := flow/lib/flow.tcl flow/lib/spares.tcl flow/cdec_part/setup.tcl flow/lib/asap7.mk tools/tools.mk tools/pnr_hooks.tcl
 
 $(PART)/%: export MACRO_LEFS := $(call macro_lefs,$(PART_MACROS))
 $(PART)/%: export LIBS_SLOW := $(call asap7_cells,SS) $(call macro_libs,$(PART_MACROS))

@@ -4,6 +4,18 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] .. lib scan.tcl]
 flow::open_stage place [flow::env FLOW_BUILD]/scan.odb
 set build [flow::env FLOW_BUILD]
+set block [ord::get_db_block]
+file mkdir $build/reports
+
+flow::step "place the spare groups"
+# The flops start on the clk pin and move to a gated leaf before the tree is built
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {expr {double($value) / $dbu}}]
+set anchors [concat [spares::lattice $spare_lattice [dict create core $core_box]] $spare_anchors]
+spares::insert $anchors [[$block findBTerm clk] getNet] $build/reports/spares.rpt
+global_connect
+flow::check_spares
 
 flow::step "global placement"
 # The placer's own buffering and sizing are undone, since design-rule repair on the
@@ -36,6 +48,7 @@ detailed_placement
 check_placement
 estimate_parasitics -placement
 
+flow::check_spares
 flow::check_constrained
 flow::check_macros $macro_orients
 flow::check_supplies

@@ -69,6 +69,8 @@ if {$violations || $opens} {
 flow::save routed 1
 file delete $build/routed_failed.odb $build/routed_failed.def
 
+flow::check_spares
+
 flow::step "time the routed partition"
 flow::extract
 flow::check_constrained

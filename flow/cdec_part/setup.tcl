@@ -80,6 +80,18 @@ set clock_gate_pattern {ICGx*}
 set scan_exclude_pattern {*_sync*}
 set scan_enable_fanout 16
 
+# Spare cells
+# A lattice of 5 x 3 groups over the core keeps every register within 25 um of one.
+# Three more stand by the clock, fetch and context control, where run S10 placed them.
+set spare_lattice {{core 5 3}}
+set spare_anchors {
+  part_clock 10.6 43.7
+  part_fetch 13.3 33.8
+  part_ctx 23.9 37.5
+}
+set spare_distance_max 30
+set spare_distance_p95 22
+
 # Placement
 set place_density 0.70
 set setup_margin 10
@@ -89,7 +101,10 @@ set placed_wns_floor -55
 # Clock wires are estimated as M5, where the tree is routed, in place of the
 # platform's average of 51 ohm/um.
 set clock_wire_layer M5
-set clock_max_skew 15
+# With the spare groups in place and 15 ps of skew, the tree put a buffer between the
+# root gate and its branches, 15 ps more insertion (run P17). 25 ps keeps the branches
+# on the root gate.
+set clock_max_skew 25
 # The tree and its clock gates are SLVT, the fastest cells at SS. The clk pin
 # drives the root gate directly, with no root buffer ahead of it.
 set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
@@ -114,9 +129,10 @@ set macro_clock_offset 60
 # Ports and hold
 set port_buffer_cell BUFx2_ASAP7_75t_R
 set bare_ports {clk test_mode}
-# Hold is repaired to 6 ps, and sign-off reads the partition's hold within
-# 1 ps of the flow (run S3: 6.3 ps in the flow, 6.6 ps at sign-off).
-set hold_margin 6
+# Hold is repaired to 10 ps. With 6 ps, sign-off read 3.0 ps at FF on scan inputs
+# where the flow read 7.5 ps (run P18), since the tree of run P17 spreads the
+# registers wider around their mean.
+set hold_margin 10
 
 # Route and fill
 # A third of M6 is held back from global routing. Beside each band the lanes

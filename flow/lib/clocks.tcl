@@ -186,7 +186,7 @@ proc clocks::split_gates {gate_pattern limit keep} {
   set copies 0
   foreach gate [$block getInsts] {
     set master [$gate getMaster]
-    if {![string match $gate_pattern [$master getName]] || [$gate getName] in $keep} {
+    if {![string match $gate_pattern [$master getName]] || [$gate getName] in $keep || [flow::is_spare $gate]} {
       continue
     }
     set output [clocks::output $gate]
@@ -235,7 +235,7 @@ proc clocks::start_gates {gate_pattern keep master_name} {
   }
   set count 0
   foreach gate [[ord::get_db_block] getInsts] {
-    if {[string match $gate_pattern [[$gate getMaster] getName]] && [$gate getName] ni $keep} {
+    if {[string match $gate_pattern [[$gate getMaster] getName]] && [$gate getName] ni $keep && ![flow::is_spare $gate]} {
       $gate swapMaster $master
       incr count
     }

@@ -467,6 +467,7 @@ proc flow::report_figures {name} {
   set flops 0
   set gated 0
   set slvt 0
+  set spares 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -482,7 +483,9 @@ proc flow::report_figures {name} {
     if {[string match [flow::env SLVT_PATTERN *_SL] [$master getName]]} {
       incr slvt
     }
-    if {[flow::is_flop $master]} {
+    if {[flow::is_spare $inst]} {
+      incr spares
+    } elseif {[flow::is_flop $master]} {
       incr flops
       incr gated [flow::is_gated $inst]
     }
@@ -490,6 +493,7 @@ proc flow::report_figures {name} {
   set figures [dict create \
     stage $name \
     cells $cells \
+    spare_cells $spares \
     flops $flops \
     std_area_um2 [format %.1f $std_area] \
     macro_area_um2 [format %.1f $macro_area] \
@@ -548,6 +552,11 @@ proc flow::clock_figures {name} {
   return $figures
 }
 
+# Spare cells are named by group and type
+proc flow::is_spare {inst} {
+  string match spare_g* [$inst getName]
+}
+
 proc flow::is_flop {master} {
   expr {[$master isSequential] && ![string match ICG* [$master getName]]}
 }
@@ -590,3 +599,5 @@ proc flow::save {name {def 0}} {
   }
   puts "saved $build/$name.odb"
 }
+
+source [file join [file dirname [info script]] spares.tcl]

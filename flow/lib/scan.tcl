@@ -109,7 +109,7 @@ proc scan::order {flop_pattern chains bands_per_chain} {
   set block [ord::get_db_block]
   set flops {}
   foreach inst [$block getInsts] {
-    if {[string match $flop_pattern [[$inst getMaster] getName]]} {
+    if {[string match $flop_pattern [[$inst getMaster] getName]] && ![flow::is_spare $inst]} {
       lassign [$inst getLocation] x y
       lappend flops [list $inst $x $y]
     }
