@@ -3,7 +3,8 @@
 
 Reads the synthesized and the final netlist of one level, and the LEF files for pin
 directions. Cells are classed by the names that the layout steps give them; cells that
-synthesis wrote and layout gave another master count as sized. Each hold buffer is traced
+synthesis wrote and layout gave another master count as sized. Spare cells are a class
+of their own and are counted apart from the other added cells. Each hold buffer is traced
 forward through added buffers to the pins that it feeds, and back to the pin that drives
 the chain, and the chain is classed by path: scan (into a scan input, a partition's
 scan_in or a scan_out port), fill (into a partition's fill pins), return (out of a
@@ -20,7 +21,9 @@ import re
 import sys
 
 # Cell name prefixes of the layout steps, in the order in which they are matched
+# Spares come first, because their tie cells would otherwise count as tie cells.
 ADDED_CLASSES = [
+    ("spare", r"^spare_g\d+_", "spare cells for metal-only ECOs"),
     ("hold", r"^hold\d+$", "hold buffers (hold repair)"),
     ("clock", r"^(clkbuf_|clkload|clkinv_)|_clock_buffer$", "clock tree buffers"),
     ("gate_copy", r"_copy_\d+$", "clock gate copies"),
@@ -299,7 +302,8 @@ def main():
         unit = end.split(".")[0] if end not in ("<port>", "<none>") else end
         hold_units[(path, unit)] += 1
 
-    total_added = sum(counts.values())
+    spares = counts["spare"]
+    total_added = sum(counts.values()) - spares
     title = f"Cells added after synthesis: {args.top}, run {args.run}"
     print(title)
     print("=" * len(title))
@@ -310,17 +314,20 @@ def main():
           f" of them {physical} taps, end caps and fillers")
     print(f"- synthesis cells kept: {sum(1 for k in classes.values() if k == 'synthesis')},"
           f" removed by repair: {removed}")
-    print(f"- cells added: {total_added}")
+    print(f"- cells added other than spares: {total_added}")
+    print(f"- spare cells added: {spares}")
     print()
     print(".. list-table:: Added cells by class")
     print("   :header-rows: 1")
     print()
     print("   * - class")
     print("     - cells")
-    extra = [("hold_port", "", "port buffers sized to delay cells by hold repair"),
-             ("unnamed", "", "other added cells")]
-    for key, _, label in ADDED_CLASSES[:1] + extra[:1] + ADDED_CLASSES[1:] + extra[1:]:
-        print(f"   * - {label}")
+    labels = {key: label for key, _, label in ADDED_CLASSES}
+    labels["hold_port"] = "port buffers sized to delay cells by hold repair"
+    labels["unnamed"] = "other added cells"
+    order = ["hold", "hold_port"] + [key for key, _, _ in ADDED_CLASSES[2:]] + ["unnamed", "spare"]
+    for key in order:
+        print(f"   * - {labels[key]}")
         print(f"     - {counts[key]}")
     print()
     print(".. list-table:: Synthesis cells given another master")

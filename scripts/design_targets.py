@@ -22,6 +22,7 @@ TIE_HIGH_PREFIX = "TIEHI"
 PASS_PREFIXES = ("BUF", "HB", "INV", "CKINV")
 PHYSICAL_CLASSES = ("CORE SPACER", "CORE WELLTAP", "ENDCAP", "CORE ANTENNACELL")
 SLVT_SUFFIX = "_SL"
+SPARE_NAME = re.compile(r"spare_g\d+_")
 
 
 def read_lefs(paths):
@@ -162,7 +163,7 @@ def level_figures(check, label, design, masters):
             net = pins_of.get((source[0], "A"))
         return False
 
-    cells = slvt = flops = gated_flops = 0
+    cells = slvt = flops = gated_flops = spares = spare_flops = 0
     missing = set()
     for name, (master_name, _) in design["components"].items():
         master = masters.get(master_name)
@@ -174,7 +175,11 @@ def level_figures(check, label, design, masters):
         cells += 1
         if master_name.endswith(SLVT_SUFFIX):
             slvt += 1
-        if master_name.startswith(FLOP_PREFIXES):
+        # Spare flops hold no state, so the gated share counts the design's flops only
+        if SPARE_NAME.match(name):
+            spares += 1
+            spare_flops += master_name.startswith(FLOP_PREFIXES)
+        elif master_name.startswith(FLOP_PREFIXES):
             flops += 1
             gated_flops += gated(name)
     if missing:
@@ -182,6 +187,8 @@ def level_figures(check, label, design, masters):
     if not cells or not flops:
         raise CheckFailed(f"{label}: found {cells} cells and {flops} flops")
     check.figure(f"{label}_cells", cells)
+    check.figure(f"{label}_spare_cells", spares)
+    check.figure(f"{label}_spare_flops", spare_flops)
     check.figure(f"{label}_flops", flops)
     check.figure(f"{label}_gated_share", gated_flops / flops)
     check.figure(f"{label}_slvt_share", slvt / cells)

@@ -26,6 +26,7 @@ CLASSES = [
     ("scan_tree", "scan enable tree buffers"),
     ("port", "port buffers"),
     ("tie", "tie cells"),
+    ("spare", "spare cells, clock pins included"),
 ]
 CLOCK_CLASSES = {"root_gate", "bank_gate", "gate_copy", "clock", "register_clock"}
 TOP_GATES = 15
@@ -67,6 +68,8 @@ def read_gates(path):
 
 def cell_class(name, master, synth_names, sequential):
     local = name.split("/", 1)[1] if name.startswith("u_part") else name
+    if re.match(r"spare_g\d+_", local):
+        return "spare"
     if master.startswith("ICG"):
         if re.search(r"_copy_\d+$", local):
             return "gate_copy"
@@ -103,6 +106,8 @@ class UnitFinder:
     def unit(self, local, kind):
         if kind in ("clock", "gate_copy"):
             return "clock tree and gate copies"
+        if kind == "spare":
+            return "spare cells"
         if "." in local:
             return local.split(".", 1)[0]
         if kind in ("hold", "setup", "slew", "port", "tie"):
