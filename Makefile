@@ -17,6 +17,8 @@ all: cdec_part
 include flow/cdec_part/part.mk
 -include flow/bingata_cdec/top.mk
 -include scripts/checks.mk
+-include scripts/spares.mk
+-include scripts/base_layers.mk
 -include scripts/bist.mk
 -include scripts/power.mk
 -include scripts/handoff.mk
