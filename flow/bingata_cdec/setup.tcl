@@ -103,7 +103,10 @@ set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BU
 # The small buffers serve the leaves only. In run S6 a BUFx4f stood second on the trunk,
 # and the path to the partition pins ran 120 um east and back, so the mean arrival at
 # the clock-tree stage came to 340 ps. With BUFx8 and larger above the leaves, 323 ps.
-set clock_trunk_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+# In run T34 BUFx8 stages of 54 ps stood on the trunk to the root gates, every other
+# branch was padded to match, and the mean arrival came to 336 ps in the final layout.
+# With BUFx12f and larger, 317 ps (run T37).
+set clock_trunk_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_cell_patterns {BUF* INV*}
 # Gates that synthesis inferred are copied, each copy beside its own group of flops
