@@ -45,7 +45,7 @@ signoff-top: signoff-top-layout signoff-part
 # The own checks read both levels' final netlists
 signoff-own-checks: signoff-top-layout
 	$(MAKE) own-checks own-checks-test
-	$(MAKE) spare-report spare-report-test
+	$(MAKE) spare-report spare-report-test spare-pictures
 	$(MAKE) base-layers base-layers-test BASE_RUN="$(RUN_NAME)"
 	$(MAKE) power_table power_table-test POWER_RUN="$(RUN_NAME)" \
 	  $(if $(RECORD_RUN),POWER_DOC=doc/power_table.rst)

@@ -36,3 +36,15 @@ spare-report-test:
 	  $(SPARE_REPORT) --def $(SPARE_TEST)/input_moved.def --spares $(CHECK_PART)/reports/spares.rpt \
 	  --settings $(SPARE_PART_SETTINGS) --out $(SPARE_TEST)/input_moved.rst)
 	@echo "spare-report-test: every case failed as it must"
+
+# Layout pictures with the spare groups marked, for the run records
+SPARE_PICTURE = python3 scripts/spare_picture.py
+
+.PHONY: spare-pictures
+spare-pictures:
+	@echo "== layout pictures with the spare groups marked"
+	@mkdir -p $(CHECKS)
+	@$(SPARE_PICTURE) --gds $(CHECK_PART)/final.gds --spares $(CHECK_PART)/reports/spares.rpt \
+	  --out $(CHECKS)/spares_cdec_part.png
+	@$(SPARE_PICTURE) --gds $(CHECK_TOP)/bingata_cdec.gds --spares $(CHECK_TOP)/reports/spares.rpt \
+	  --mark 3 --out $(CHECKS)/spares_bingata_cdec.png
