@@ -59,7 +59,12 @@ foreach fix $fixes {
             $inst swapMaster $master
         }
         buffer {
-            insert_buffer -buffer_cell [lindex $words 1] -load_pins [get_pins [lrange $words 2 end]] \
+            # Stand the buffer at its first load, so that a long wire before it drives its
+            # input pin alone
+            set loads [get_pins [lrange $words 2 end]]
+            set location [[$block findInst [get_full_name [get_cells -of_objects [lindex $loads 0]]]] getLocation]
+            insert_buffer -buffer_cell [lindex $words 1] -load_pins $loads \
+                -location [lmap value $location {expr {double($value) / [$block getDbUnitsPerMicron]}}] \
                 -buffer_name eco_buffer_$count -net_name eco_net_$count
         }
         default {
