@@ -661,3 +661,190 @@ in the last column says what the run decided.
      - -
      - -
      - p11_cells.rst
+   * - P17
+     - 36a4145 without the skew and hold settings, spare flops hung before the tree
+     - cdec_part
+     - GDS and views
+     - +96.2
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - -
+     - p17_spare_trees.rst
+   * - P17a
+     - P17, spare flops hung after the tree
+     - cdec_part
+     - GDS and views
+     - +111.8
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - -
+     - p17_spare_trees.rst
+   * - P17b to P17i
+     - P17a, control groups moved or left out, sink clusters, buffer distance, skew of 40 ps
+     - cdec_part
+     - clock tree
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - p17_spare_trees.rst
+   * - P17h
+     - P17a, 25 ps of skew
+     - cdec_part
+     - GDS and views; sign-off slack
+     - +93.7 (sign-off)
+     - 0
+     - +3.0 (sign-off)
+     - 0
+     - 0
+     - 3,258
+     - p17_spare_trees.rst
+   * - P18
+     - P17h, hold repair to 10 ps (36a4145)
+     - cdec_part
+     - GDS and views; sign-off slack, power
+     - +91.1 (sign-off)
+     - 0
+     - +7.5 (sign-off)
+     - 0
+     - 0
+     - 3,262
+     - p17_spare_trees.rst
+   * - T31
+     - 36a4145 on P17h's views, BUFx8 on the trunk
+     - bingata_cdec
+     - GDS
+     - +91.2
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - -
+     - p17_spare_trees.rst
+   * - T32
+     - T31 on run S10's partition views
+     - bingata_cdec
+     - clock tree
+     - +40.3
+     - 0
+     - -44.2 (before hold repair)
+     - -
+     - -
+     - -
+     - p17_spare_trees.rst
+   * - T33
+     - T31 without the top's spares
+     - bingata_cdec
+     - clock tree
+     - +23.2
+     - 0
+     - -41.2 (before hold repair)
+     - -
+     - -
+     - -
+     - p17_spare_trees.rst
+   * - T34
+     - 36a4145 on P18's views
+     - bingata_cdec
+     - GDS
+     - +107.2
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - -
+     - p17_spare_trees.rst
+   * - T35
+     - T34, 40 and 50 ps of skew
+     - bingata_cdec
+     - clock tree
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - p17_spare_trees.rst
+   * - T36
+     - T34, trunk of BUFx16f and BUFx24
+     - bingata_cdec
+     - clock tree
+     - +53.9
+     - 0
+     - -52.5 (before hold repair)
+     - -
+     - -
+     - -
+     - p17_spare_trees.rst
+   * - T37
+     - T34, trunk of BUFx12f to BUFx24 (09de254)
+     - bingata_cdec
+     - GDS; sign-off slack, power
+     - +68.9 (sign-off)
+     - 0
+     - +6.4 (sign-off)
+     - 0
+     - 0
+     - -
+     - p17_spare_trees.rst
+   * - T38
+     - T34, slew aim at 0.45
+     - bingata_cdec
+     - clock tree
+     - +77.8
+     - 0
+     - -53.9 (before hold repair)
+     - -
+     - -
+     - -
+     - p17_spare_trees.rst
+   * - S11
+     - d141517
+     - both
+     - make signoff, clean checkout; top clock check failed
+     - +91.1 / +68.9 (sign-off)
+     - 0
+     - +7.5 / +6.4 (sign-off)
+     - 0
+     - 0
+     - 3,262 / 11,837
+     - s12_release.rst
+   * - P19
+     - S11, timing repair without SLVT cells
+     - cdec_part
+     - GDS and views
+     - +56.2
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - -
+     - p17_spare_trees.rst
+   * - T39
+     - S11's top with an ECO of three larger leaf buffers
+     - bingata_cdec
+     - ECO and GDS; sign-off slack and clocks
+     - +68.9 (sign-off)
+     - 0
+     - +6.4 (sign-off)
+     - 0
+     - 0
+     - -
+     - s12_release.rst
+   * - T39a
+     - T39 and a buffer at each of five enable flops (b02298e)
+     - bingata_cdec
+     - ECO and GDS
+     - +61.2
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - -
+     - s12_release.rst

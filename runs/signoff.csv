@@ -4,34 +4,34 @@ bingata_cdec,bench_return_gbps,57.61
 bingata_cdec,bench_tile_gap_cycles,0
 bingata_cdec,bench_window_end_ns,9601.56
 bingata_cdec,bench_window_start_ns,6185.5
-bingata_cdec,cell_area_um2,11698.7
-bingata_cdec,core_area_um2,68931.4
-bingata_cdec,die_area_um2,71980.9
+bingata_cdec,cell_area_um2,11838.4
+bingata_cdec,core_area_um2,69536.1
+bingata_cdec,die_area_um2,72601.4
 bingata_cdec,excepted_endpoints,3456
 bingata_cdec,exceptions,8
-bingata_cdec,hold_slack_ns,0.005582
+bingata_cdec,hold_slack_ns,0.006431
 bingata_cdec,max_delays_ns,16.111
 bingata_cdec,period_ns,1.111
-bingata_cdec,power_mw,114.929
-bingata_cdec,setup_slack_ns,0.101418
-bingata_cdec,synth_cells,44594
+bingata_cdec,power_mw,115.792
+bingata_cdec,setup_slack_ns,0.068916
+bingata_cdec,synth_cells,44380
 bingata_cdec,timed_endpoints,146259
-bingata_cdec,wire_length_um,809211
+bingata_cdec,wire_length_um,797131
 cdec_part,bench_first_quad_cycles,26
 cdec_part,bench_return_gbps,57.61
 cdec_part,bench_tile_gap_cycles,0
 cdec_part,bench_window_end_ns,9601.56
 cdec_part,bench_window_start_ns,6185.5
-cdec_part,cell_area_um2,3242.04
+cdec_part,cell_area_um2,3262.25
 cdec_part,core_area_um2,8819.73
 cdec_part,die_area_um2,9238.47
 cdec_part,excepted_endpoints,12
 cdec_part,exceptions,6
-cdec_part,hold_slack_ns,0.006759
+cdec_part,hold_slack_ns,0.007518
 cdec_part,max_delays_ns,11.111
 cdec_part,period_ns,1.111
-cdec_part,power_mw,47.2754
-cdec_part,setup_slack_ns,0.068914
+cdec_part,power_mw,47.4167
+cdec_part,setup_slack_ns,0.091073
 cdec_part,synth_cells,16877
 cdec_part,timed_endpoints,33210
-cdec_part,wire_length_um,124972
+cdec_part,wire_length_um,128770
