@@ -12,7 +12,7 @@ behaviour at the ports and registers is given in the interface specification,
 and these notes add what you need to place, time, power and test the block.
 
 ``make handoff`` collects the views of both levels in ``build/handoff`` (see
-Views). Figures below come from run S10, the release run of release 1.2.2.
+Views). Figures below come from run S12, the release run of release 1.3.
 
 Pins
 ====
@@ -110,28 +110,27 @@ phase relation between them.
    * - Clock
      - Period
      - Domain
-     - Insertion to the registers, SS / FF (run S10)
+     - Insertion to the registers, SS / FF (run S12)
    * - ``clk``
      - 1111 ps in func and mbist, 10 ns in shift
      - core
-     - 300.2 / 204.1 ps (mean)
+     - 317.0 / 215.1 ps (mean)
    * - ``cfg_clk``
      - 5 ns in func and mbist, 10 ns in shift
      - register port
-     - 137.2 / 88.3 ps (mean)
+     - 167.6 / 108.1 ps (mean)
    * - ``tck``
      - 20 ns in every mode
      - TAP
-     - 117.2 / 73.1 ps (mean)
+     - 133.8 / 87.1 ps (mean)
 
 The block was timed with 30 ps of setup and 8 ps of hold uncertainty on every
 clock and 5% OCV. Because the port budgets are taken at the registers, the
 color cache and the fabric must be clocked at the same moment as the block's
 registers. Your tree must therefore deliver ``clk`` to the block's pin about
-300 ps at SS (204 ps at FF) ahead of the neighbouring flops. The partitions'
+317 ps at SS (215 ps at FF) ahead of the neighbouring flops. The partitions'
 flops inside the block stand a designed 35 ps behind the block's other
-registers at FF (46 ps at SS; 27 to 33 ps at FF and 37 to 45 ps at SS in the
-final layout of run S10), and no port of the block reaches them. The Liberty
+registers at FF (48 ps at SS), and no port of the block reaches them. The Liberty
 views count all of this into every arc from ``clk``, so a chip-level timing
 run on them shows the result directly.
 
@@ -196,9 +195,9 @@ Test access
 The block has 17 scan chains, each from ``scan_in[n]`` to ``scan_out[n]``.
 Chain 4p + c (p and c from 0 to 3) runs on ``clk`` through a segment of top
 flops and then through chain c of partition p. Chain 16 holds the ``cfg_clk``
-flops alone. Chains 4, 7, 9 and 15 shift their data out inverted. The lengths
-below are from the chain report of run S10 (``reports/scan_chains.rpt``) and the
-scan shift check on its netlists.
+flops alone. Chains 1, 3, 9 and 10 shift their data out inverted. The lengths
+below are from the chain report of run S12 (``reports/scan_chains.rpt``) and the
+scan shift check on its netlists. The spare flops are on no chain.
 
 .. list-table::
    :header-rows: 1
@@ -308,11 +307,11 @@ configuration follow this plan.
      - VDD
 
 If your bumps lie elsewhere, the top's drop must be run again with their
-positions. Full-load power in the top's sign-off (run S10, typical corner, the
-workload run of the testbench) is 114.9 mW, with each partition copy counted at
-its own measured 17.228 mW. This is an estimate, because the SRAMs have a typical
-view only. Idle draws 2.2% and one busy partition 32.6% of the full-load cell
-power of 67.1 mW (own check, run S10). The power table in ``doc/`` splits these
+positions. Full-load power in the top's sign-off (run S12, typical corner, the
+workload run of the testbench) is 115.8 mW, with each partition copy counted at
+its own measured 17.365 mW. This is an estimate, because the SRAMs have a typical
+view only. Idle draws 2.6% and one busy partition 32.9% of the full-load cell
+power of 67.8 mW (own check, run S12). The power table in ``doc/`` splits these
 figures by level and workload.
 
 The static drop may reach 3% at 1.25 times full-load power, which is 2.4% at
@@ -327,13 +326,13 @@ full load. The drops of the two levels add, so the limit is split between them:
      - Measured, VDD / VSS
    * - ``bingata_cdec``, bumps to the partition's M6 pins
      - 2.0%
-     - 1.46% / 1.12% (run S10)
+     - 1.48% / 1.13% (run S12)
    * - ``cdec_part``, M6 pins to the cells
      - 0.4%
-     - 0.197% / 0.210% (run S10)
+     - 0.189% / 0.172% (run S12)
    * - Both levels together
      - 2.4%
-     - 2.07% / 1.67% at 1.25 times full load, against 3% (run S10)
+     - 2.09% / 1.63% at 1.25 times full load, against 3% (run S12)
 
 Views
 =====
@@ -382,6 +381,41 @@ The partition's views are given for timing it alone. Inside the top it is
 placed four times in R0. Its supply pins are its M6 straps, and its abstract
 leaves a third of its M6 tracks free in horizontal bands for the top's buses.
 
+Spare cells and the base layers
+===============================
+
+Both levels carry groups of spare cells for metal-only ECOs, as the
+specification describes under Spare cells. The views carry them as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Spare cells
+   * - ``LEVEL.gds``
+     - Every spare and its tie cells, fixed in their rows, with their tie
+       wiring
+   * - ``LEVEL.v``
+     - Every spare as an instance ``spare_gNN_TYPE``, its inputs on the nets
+       ``spare_gNN_lo`` and ``spare_gNN_hi``, its outputs open, and each spare
+       flop's clock pin on a leaf net of the level's tree
+   * - ``LEVEL_slow.spef``, ``LEVEL_fast.spef``
+     - The tie nets and the spare flops' leaf loads
+   * - ``LEVEL.lef``, ``LEVEL_*.lib``
+     - Nothing of their own. The spares have no pins at the level's edge and
+       no path to a port, and the timing models include the spare flops'
+       clock pins among the partition's leaf loads.
+
+The top's GDS holds each partition's GDS, spares included, and the top's
+netlist reads the partition by its netlist of the same release.
+
+``eco/base/`` holds the base-layer digest of each level's GDS of the release,
+written by ``make base-layers``. An ECO's GDS must match it on every base
+layer: run ``make base-layers-compare`` on the ECO's build. A digest that
+differs names the layer, and any change to a cell's place or cell, to fill or
+to a macro's place fails it.
+
 Memories
 ========
 
@@ -415,31 +449,34 @@ derate them by 10% each way.
 Known weaknesses
 ================
 
-The block is not signed off. The partition passes its sign-off (run S10), and
-the top's verdict is open (run S10) with one item listed in the pending file of
+The block is not signed off. The partition passes its sign-off (run S12), and
+the top's verdict is open (run S12) with one item listed in the pending file of
 the sign-off configuration:
 
-- DRC at the top found 474 M4.W.3 markers, all over the register files inside
+- DRC at the top found 533 M4.W.3 markers, all over the register files inside
   the partition copies. There the sign-off command reads the register files as
   empty cells, while the partition's own run, which fills them, passes DRC on
   the same GDS. The project's own check ``nested_markers`` stands in and
   places every marker over a register file. The deck samples windows (151 of
   754 at the top, 36 of 96 in the partition), and two more draws at the top
-  (693 and 803 markers) found the same rule only. Windows that no draw took
+  (628 and 623 markers) found the same rule only. Windows that no draw took
   were not checked.
 
 The other weaknesses that matter to you:
 
-- Hold is thin. The partition has +6.8 ps and the top +5.6 ps at FF at
-  sign-off, and flat timing across the hierarchy reads +5.6 ps at FF (run
-  S10).
+- Hold is thin. The partition has +7.5 ps and the top +6.4 ps at FF at
+  sign-off, and flat timing across the hierarchy reads +6.2 ps at FF (run
+  S12).
 - The return credit loop has no slack, so a quad that waits a cycle for its
   grant costs its partition a cycle of throughput.
 - A partition loses one clock edge on a wake from idle, which adds one cycle
   of sector-request latency and changes no data.
-- The top holds 44,594 cells after synthesis, against 16,000 planned, and
-  51,683 in its final layout, of which 1,189 are hold cells.
-- Four mutants survive the testbench (run S10), and none of them changes an
+- The top holds 44,380 cells after synthesis, against 16,000 planned, and
+  52,767 in its final layout, of which 780 are spares and 1,218 hold cells.
+- Full-load power is 107.15 mW (run S12), over release 1.2's 105.0 mW and
+  over release 1.3's bound of release 1.2.2's 106.51 mW and the spares' own
+  0.06 mW.
+- Four mutants survive the testbench (run S12), and none of them changes an
   output. The specification gives the reason for each.
 - Timing with the SRAMs and the power that includes them are estimates, because
   the kit's SRAM views are typical only.

@@ -299,7 +299,7 @@ The left-neighbor loop (predict, then add the residual) closes in one cycle.
 With more than one context the next tile's front end works while the current
 tile's last pixels decode, so no gap opens between tiles. With the three
 contexts of ``cdec_part`` the latency run measures a gap of 0 cycles (runs
-S3, S5, S8, S9 and S10).
+S3, S5, S8, S9, S10 and S12).
 
 Clocks, resets and modes
 ========================
@@ -375,29 +375,42 @@ there::
     lag(SS) = (lag(FF) + r x I(SS) - I(FF)) / r
 
 Run S10's tree came out 3 to 8 ps short of the lag at FF at the clock-tree
-stage and 2 to 8 ps short in the final layout (table below). The top's
-sign-off, which times the paths across the partition pins through the
-partition's views, reads +5.6 ps of hold at FF, on a path inside the top.
+stage and 2 to 8 ps short in the final layout. In run S12 the partitions'
+insertion of 146.8 ps at SS and 98.2 ps at FF gives a lag of 48.1 ps at SS
+for the 35 ps at FF; the run did not measure the lag that the final layout
+gives. The top's sign-off, which times the paths across the partition pins
+through the partition's views, reads +6.4 ps of hold at FF, on a path inside
+the top.
+
+With the spare groups in place, the partition's tree is built with 25 ps of
+skew, where 15 ps put a buffer between the root gate and its branches and
+raised the insertion by about 15 ps, and the top's trunk is built of
+``BUFx12f`` and larger, where ``BUFx8`` stages of 54 ps on the trunk raised
+the top's mean insertion to 336 ps (runs P17 and T34). The top's root-gate
+enable flops are pulled onto their gates once the tree is built, and five of
+them stood over 60 um from their leaf buffers, so the routed top takes a
+scripted ECO that gives each of those a clock buffer of its own and three
+leaves larger buffers (run S12).
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure (run S10)
+   * - Figure (run S12)
      - ``cdec_part``
      - ``bingata_cdec``
    * - Mean ``clk`` insertion at the registers, SS / FF
-     - 139.3 / 94.7 ps (timing views)
-     - 300.2 / 204.1 ps
+     - 146.8 / 98.2 ps (timing views)
+     - 317.0 / 215.1 ps
    * - Partition flops behind the top's register mean, SS / FF
      - -
-     - 46.1 / 35.0 ps designed, 37.5 to 43.4 / 26.8 to 32.3 ps at the clock-tree stage, 37.2 to 44.8 / 26.9 to 32.6 ps in the final layout
-   * - Clock gates, of them copies
-     - 363, 253
-     - 1,468, 1,037
-   * - Clock buffers
-     - 78 (12 for register files)
-     - 1,093 (3 for SRAMs)
+     - 48.1 / 35.0 ps designed
+   * - Clock gate copies
+     - 253
+     - 1,037
+   * - Clock buffers (``make added-cells``)
+     - 85 (12 for register files)
+     - 934 (3 for SRAMs), and 5 ECO buffers at enable flops
 
 The memory return register (``mem_ret.beat_data``) gets no designed skew. Its
 hold from the ``mem_ret`` ports costs about 43 ps at FF, two delay cells an
@@ -512,7 +525,7 @@ The top's ``scan_en`` is buffered by location before design-rule repair:
 leaf buffers (``BUFx6f``) for at most 64 flops within 50 um, whose ``SE``
 pins take 1.02 fF each at SS, and upper buffers for at most 16 of those, until
 the port drives at most four pins. This takes 416 buffers where design-rule
-repair took 815 (runs S9 and S8), and 409 in run S10. In the partition the repair's own tree of
+repair took 815 (runs S9 and S8), and 410 in run S12. In the partition the repair's own tree of
 224 buffers stays: built by location there, the enable moved the placement
 enough that the partition's clock insertion rose to its 150 ps limit (runs
 P14 and P15).
@@ -701,14 +714,14 @@ abstracts.
      - Macros
      - Outline
    * - ``cdec_part``
-     - 16,877 with 5,026 flops, 3,242 um2 in the final layout of run S10
+     - 16,877 with 5,026 flops, 3,262 um2 in the final layout of run S12
      - 1,498 um2 (4 x 8.36 x 28.0 um, 2 x 8.36 x 33.6 um)
      - core 8,820 um2, 115.0 x 76.7 um (1.5 to 1), die 117.2 x 78.8 um,
-       53.7% used in the final layout of run S10
+       54.0% used in the final layout of run S12, spares included
    * - ``bingata_cdec`` logic
-     - 44,594 with 22,475 flops (run S10)
+     - 44,380 with 22,475 flops (run S12)
      - 3,511 um2 (2 x 16.72 x 84 um, 16.72 x 42 um)
-     - die 287.3 x 250.6 um
+     - die 287.3 x 252.7 um (run S12)
 
 The partition's core is sized from its synthesized area with every flop
 counted at its scan flop's size, plus 6% for the clock tree, hold repair and
@@ -725,9 +738,10 @@ per partition, the output register and its skid buffer) about 5,200. The
 top's synthesized netlist must stay under 48,000 cells, 1.5 times the
 32,000 of its limits, which it does.
 
-Layout adds cells for the clock trees, hold and setup repair and port
-buffers. The table gives the final layouts of the release run S10 (``make
-added-cells`` counts them by class from the final netlists).
+Layout adds cells for the clock trees, hold and setup repair, port buffers
+and the spare groups. The table gives the final layouts of the release run
+S12 (``make added-cells`` counts them by class from the final netlists, the
+spares apart).
 
 .. list-table::
    :header-rows: 1
@@ -739,25 +753,24 @@ added-cells`` counts them by class from the final netlists).
      - Added by layout
    * - ``cdec_part``
      - 16,877
-     - 18,301
-     - 366 hold, 78 clock tree, 253 clock gate copies, 421 setup repair,
-       355 design rule, 413 other
+     - 18,326 and 270 spares
+     - 402 hold, 85 clock tree, 253 clock gate copies, 457 setup repair,
+       298 design rule, 413 other, 270 spares
    * - ``bingata_cdec``
-     - 44,594
-     - 51,683
-     - 1,189 hold, 1,093 clock tree, 1,037 clock gate copies, 1,954 setup
-       repair (1,291 synthesis cells rebuilt), 409 scan enable tree, 2,075
-       design rule, 623 other
+     - 44,380
+     - 51,987 and 780 spares
+     - 1,224 hold, 934 clock tree, 1,037 clock gate copies, 1,260 setup
+       repair, 410 scan enable tree, 2,150 design rule, 633 other, 780 spares
    * - Block, four partitions and the top
-     - 112,102
-     - 124,887
+     - 111,888
+     - 125,291 and 1,860 spares
      -
 
 The block is larger than the 104,000 cells of the plan (four partitions of
 22,000 and a top of 16,000) because the top holds the return storage
 described above. The clock gate copies (2,049 in the block) keep each level's
 insertion low, as the clock trees above describe. Most of the top's hold cells
-pad the inputs from ``mem_ret`` into the memory return register (994 in run S10), each
+pad the inputs from ``mem_ret`` into the memory return register (1,031 in run S12), each
 of which needs about 43 ps at FF. The scan chains of both levels follow the
 leaves of their clock trees, which keeps the shift paths free of hold cells.
 Hold repair pads only the ends that miss its margin: in the partition,
@@ -765,7 +778,7 @@ padding the ends that met it too had given 244 more delay cells a copy, most
 of them a second or third cell on an input port (run S8 against S9).
 
 The die follows from the partition array and three bands of top logic around
-it:
+it (run S12):
 
 .. list-table::
    :header-rows: 1
@@ -783,14 +796,15 @@ it:
        and their logic at 30%
      - 32.8 um
    * - North band
-     - 2,871 um2 of return logic over 247 um
+     - 2,884 um2 of return logic over 247 um
      - 25.9 um
    * - South band
-     - 5,928 um2 of request and return logic over 247 um
-     - 49.7 um
+     - 5,956 um2 of request and return logic over 247 um, rounded up to the
+       2.16 um grid (5,952 um2 and 49.7 um in run S10)
+     - 51.8 um
    * - Die
-     - core 279.9 x 246.2 um, with edge margins
-     - 287.3 x 250.6 um
+     - core 279.9 x 248.4 um, with edge margins
+     - 287.3 x 252.7 um
 
 Floorplan
 =========
@@ -842,6 +856,196 @@ A row end 2 um from a strap put a clock buffer over the partition's drop share.
 The partition keeps a third of its M6 tracks free, in horizontal bands, and its
 abstract shows them as free.
 
+Spare cells
+===========
+
+Both levels carry groups of spare cells in their base layers, so that a
+functional fix found after the base layers are frozen needs new metal and vias
+only. The first fix that is planned is the gated edge that a partition loses
+on a wake (see Clock gating), and later ones are expected in the top's control
+units. The mix and the places of the groups therefore serve small fixes of
+control logic beside the root gates, their enable flops and the state
+machines.
+
+Mix
+---
+
+Every group holds the same 15 cells in one row, 5.616 um wide (104 sites),
+named ``spare_gNN_TYPE`` by group and type.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 8 50
+
+   * - Type
+     - Cell
+     - Count
+     - Use
+   * - ``tie_lo``, ``tie_hi``
+     - ``TIELOx1``, ``TIEHIx1`` (RVT)
+     - 1 + 1
+     - Hold the group's inputs, and give a fix its constants
+   * - ``inv_0``, ``inv_1``
+     - ``INVx1`` (RVT)
+     - 2
+     - Polarity of an enable or a request
+   * - ``nand2_0``, ``nand2_1``, ``nor2_0``, ``nor2_1``
+     - ``NAND2xp5``, ``NOR2xp33`` (RVT)
+     - 2 + 2
+     - Two-input terms. Two of each let one group build an AND or OR with an
+       inverted input, or a set-reset pair.
+   * - ``aoi21``, ``oai21``
+     - ``AOI21xp5``, ``OAI21xp5`` (RVT)
+     - 1 + 1
+     - A term held by a condition, such as a request kept until its grant
+   * - ``xnor2``
+     - ``XNOR2xp5`` (RVT)
+     - 1
+     - A compare or a toggle of a count bit
+   * - ``buf_x2``, ``buf_x4``
+     - ``BUFx2``, ``BUFx4f`` (RVT)
+     - 1 + 1
+     - Repeaters for a rewired net. A metal-only fix can't resize a cell, so
+       two drives are kept.
+   * - ``flop``
+     - ``SDFHx1`` (RVT)
+     - 1
+     - A cycle of delay, as the wake fix needs. Synthesis maps the levels'
+       registers to ``DFFHQNx1``, which scan turns into this cell.
+   * - ``clock_gate``
+     - ``ICGx2`` (SLVT)
+     - 1
+     - An enable on a clock. Every gate of both trees is SLVT, and a gate
+       taken into a tree must keep its insertion.
+
+A metal-only fix can't change a threshold either, so the logic spares are
+RVT, like most of the levels' logic, and leak least. Each input is tied to the
+value that leaves the cell's off transistors in series, where they leak least:
+the inputs of ``NOR2`` and ``AOI21`` are held high, and every other input low.
+
+Size and places
+---------------
+
+The groups make about 1.5% of each level's placed cells, enough for a fix of
+about ten gates and a flop in each control region, while the area that they
+take from placement (1.52 um2 a group) stays under 0.4% of each core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 14 14 22
+
+   * - Level
+     - Groups
+     - Spare cells
+     - Share of placed cells
+     - Distance limit, all / 95%
+   * - ``cdec_part``
+     - 15 on a 5 x 3 lattice over the core, 3 at ``part_clock``,
+       ``part_fetch`` and ``part_ctx``
+     - 270
+     - 1.45% of 18,596 (run S12)
+     - 30 / 22 um
+   * - ``bingata_cdec``
+     - 45 on lattices over the bands and channels, 7 by the control of
+       ``clock_ctrl``, ``dispatch``, ``mem_req``, ``mem_ret``, ``ret_merge``
+       and ``meta_cache``
+     - 780
+     - 1.48% of 52,767 (run S12)
+     - 35 / 26 um
+
+A lattice point stands at the middle of each cell of an even grid over its
+region. The top's regions are the south band (9 x 2), the north band (9 x 1),
+the west column (1 x 6), the channel between the partition rows (8 x 1) and
+the one between the columns (1 x 4). The control groups stand where run S10
+placed the root gates of ``clock_ctrl`` and the state registers of the named
+units (the flow's settings give each point). The placement puts each group in
+the row nearest its point, on the nearest free sites.
+
+Every register and every root gate of a level must lie within the distance
+limit of the centre of a complete group, measured in x plus y, and 95% of the
+registers within the second figure. On a lattice the farthest point of a cell
+lies half a pitch away in each direction: 11.5 + 12.8 um in the partition and
+16.4 + 14.1 um in the top's west column, the widest cell. The limits add about
+5 um for groups moved off macros and for registers at the region edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Distance to the nearest complete group (run S12)
+     - Limit
+     - ``cdec_part``
+     - ``bingata_cdec``
+   * - Registers, farthest
+     - 30 / 35 um
+     - 25.6 um
+     - 28.4 um
+   * - Registers, 95%
+     - 22 / 26 um
+     - 18.5 um
+     - 23.2 um
+   * - Root gates, farthest
+     - 30 / 35 um
+     - 5.5 um
+     - 21.6 um
+
+Tie-off and the spare flops
+---------------------------
+
+Each group's ``tie_lo`` and ``tie_hi`` drive nets of their own
+(``spare_gNN_lo``, ``spare_gNN_hi``) that reach only the group's spare inputs.
+No spare input sits on a supply rail, so a fix cuts and adds only metal and
+vias. Every spare output is left unconnected.
+
+The spare flop is the one exception to the ties. Its ``D``, ``SE`` and ``SI``
+are held low, but its ``CLK`` sits on a clock leaf, because a register whose
+clock pin is tied is unclocked, and the timing sign-off refuses an unclocked
+register. The flop is taken off the clock while the tree is built and then
+hung on the leaf net of its nearest register, so it moves no branch of the
+tree and stands behind the same gate as its neighbours. Its clock pin is its
+cost. The power breakdown gives it with the spares' own power. The gated share
+counts the levels' own flops only, since a spare holds no state, and the spare
+flops sit behind gates in any case. The spare flops are on no scan chain, and
+the chains keep their counts and lengths. A fix that takes a spare flop into
+use leaves it off the chains, unless the fix also stitches it in. The spare
+clock gate has ``CLK``, ``ENA`` and ``SE`` tied low and is on no tree.
+
+In the flow
+-----------
+
+The placement stage of each level creates the groups before global placement,
+from the flow's settings, as fixed instances with don't-touch cells and tie
+nets, so that the rest is placed around them and a clean rebuild gives the
+same base. Every later stage checks that each spare still stands with its cell,
+place, ties and unconnected outputs, and stops otherwise. Repairs, sizing,
+buffering and the removal of unread buffers leave them alone, and the repairs
+report the tie nets as held (RSZ-9918). ``make added-cells``, the flow's
+figures, the design targets and the power breakdown count the spares apart
+from the hold, setup-repair and design-rule cells. ``make spare-report`` checks
+the groups, their ties and the distance limits in each level's final layout,
+and ``make spare-report-test`` shows it failing on a spare output tied into a
+net and on a spare input moved off its tie.
+
+Base layers
+-----------
+
+A metal-only ECO may change the routing and via layers from the lowest layer
+that the flow routes on, upward: V1, M2, V2 and so on up to M9 and V9, with
+their pin and label shapes, and the M1 landing pads inside the router's V1
+vias. Every other layer is a base layer and must not change: the wells, fins,
+active, gate and gate cut, the select and threshold layers, LIG, LISD, V0, M1
+outside the router's vias, and the cell boundaries, cell interiors included.
+
+``make base-layers`` writes a digest of each level's GDS on the base layers,
+one line a layer. The digest sums a value of every shape over the flattened
+layout, so it does not depend on the order of shapes and cells or on cell
+names. The digests of the release are committed in ``eco/base/`` with the
+generator's name, as the base that a later ECO is compared with by ``make
+base-layers-compare``. ``make base-layers-test`` shows the comparison passing
+on a partition rewritten in another order and on one with an added V1 via,
+and failing on one inverter moved by a site, on one inverter swapped for the
+next drive, and on a register file moved by a site.
+
 Power
 =====
 
@@ -882,10 +1086,10 @@ each partition's measured full-load power, cells and SRAMs together, as
 is missing, because without it the top would pass with most of its load absent.
 ``make macro_power`` writes the figure from the partition's latest sign-off
 report, as its cells' full-load power plus 7.8 mW for its register files
-(17.228 mW in runs S9 and S10), and refuses a report that did not judge the current
+(17.365 mW in run S12), and refuses a report that did not judge the current
 partition GDS. The own check ``ir_drop`` adds the top's drop at each partition
 copy to the partition's own worst drop, scales the sum to 1.25 times full load
-and holds each rail to 3%. Run S10 gives 2.07% on VDD and 1.67% on VSS.
+and holds each rail to 3%. Run S12 gives 2.09% on VDD and 1.63% on VSS.
 
 .. list-table::
    :header-rows: 1
@@ -900,8 +1104,8 @@ and holds each rail to 3%. Run S10 gives 2.07% on VDD and 1.67% on VSS.
    * - Block
      - about 93 mW, 1.4 W/mm2
 
-The top's sign-off in run S10 measures 114.9 mW at TT on the workload, with
-each partition copy counted at its own 17.228 mW, and the power table gives
+The top's sign-off in run S12 measures 115.8 mW at TT on the workload, with
+each partition copy counted at its own 17.365 mW, and the power table gives
 each level's share on the three workloads.
 
 Full-load power
@@ -910,33 +1114,38 @@ Full-load power
 The power table counts each level's cells over the full-load window at TT on
 sign-off's parasitics, and each SRAM and register file at the figure above
 while one of its enables is asserted. ``make power_breakdown`` splits the
-cells' figure by class, by unit and by clock gate. In run S10 the block draws
-106.51 mW at full load, of which 39.40 mW are the SRAMs and register files.
+cells' figure by class, by unit and by clock gate. In run S12 the block draws
+107.15 mW at full load, of which 39.40 mW are the SRAMs and register files,
+and 0.06 mW the spare cells.
 
 .. list-table::
    :header-rows: 1
    :widths: 46 18 18 18
 
-   * - Cells at full load, run S10 (mW)
+   * - Cells at full load, run S12 (mW)
      - Top
      - One partition
-     - Target of release 1.2
+     - Target
    * - Clock tree, root gates, inferred gates and their copies
-     - 10.43
-     - 2.18
+     - 10.75
+     - 2.22
      -
    * - Register clock pins
-     - 3.70
+     - 3.69
      - 2.18
      -
    * - Registers otherwise, logic and repair cells
-     - 15.53
-     - 4.92
+     - 15.38
+     - 4.96
+     -
+   * - Spare cells, their flops' clock pins included
+     - 0.02
+     - 0.01
      -
    * - All cells
-     - 29.66
-     - 9.27 (``u_part0``)
-     - top at most 29.0, each partition no higher than in run S5
+     - 29.83
+     - 9.38 (``u_part0``)
+     - 1.2: top at most 29.0, each partition no higher than in run S5
 
 A register's clock pins are its power with every other pin held. The top's
 tree switches in every cycle above the gates, which is why its buffers are
@@ -945,10 +1154,14 @@ small at the leaves and its gate copies clock up to 24 flops each. The top's
 load; its entry, slot and fill registers only when written. The return skid
 register is loaded only when the output register can't take a beat, so it
 stays idle while the return flows. Release 1.2's targets of 105.0 mW for the
-block and 29.0 mW for the top's cells are missed by 1.51 and 0.66 mW in run
-S10 (2.01 and 1.16 mW in run S9, 1.53 and 0.55 mW in run S8). The top's cells move by up to 1.7 mW
-between layouts that differ only in the partition's views, through the wire
-and buffers of the top's clock tree (runs T23, T26 and T28 against T29).
+block and 29.0 mW for the top's cells are missed by 2.15 and 0.83 mW in run
+S12 (1.51 and 0.66 mW in run S10, 2.01 and 1.16 mW in run S9). Release 1.3
+asked for no more than run S10's 106.51 mW and the spares' 0.06 mW, and
+misses it by 0.58 mW: each partition's cells draw 0.11 to 0.13 mW more than in
+run S10 and the top's tree 0.32 mW more, in layouts that the fixed groups
+moved. The top's cells move by up to 1.7 mW between layouts that differ only
+in the partition's views, through the wire and buffers of the top's clock
+tree (runs T23, T26 and T28 against T29, and T31 to T37).
 
 Clock gating
 ------------
@@ -1171,7 +1384,7 @@ Mutants that change no output
 -----------------------------
 
 Four mutants of the sign-off command's default draw survive the bench
-(runs S3, S5, S8, S9 and S10). None of them changes an output under any input sequence
+(runs S3, S5, S8, S9, S10 and S12). None of them changes an output under any input sequence
 that the interface allows, but the command's proof did not decide them, so
 they stay counted as survivors. The reasons follow from the RTL, and no run of
 the bench is meant to catch them.
