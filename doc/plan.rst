@@ -1016,10 +1016,10 @@ In the flow
 The placement stage of each level creates the groups before global placement,
 from the flow's settings, as fixed instances with don't-touch cells and tie
 nets, so that the rest is placed around them and a clean rebuild gives the
-same base. Every later stage checks that each spare still stands with its cell,
-place, ties and unconnected outputs, and stops otherwise. Repairs, sizing,
-buffering and the removal of unread buffers leave them alone, and the repairs
-report the tie nets as held (RSZ-9918). ``make added-cells``, the flow's
+same base. Every later stage checks that each spare still stands with its
+cell, its fixed status, its ties and its open outputs, and stops otherwise.
+Repairs, sizing, buffering and the removal of unread buffers leave them
+alone, and the repairs report the held tie nets as left as they are. ``make added-cells``, the flow's
 figures, the design targets and the power breakdown count the spares apart
 from the hold, setup-repair and design-rule cells. ``make spare-report`` checks
 the groups, their ties and the distance limits in each level's final layout,
