@@ -70,13 +70,18 @@ module part_clock (
   end
 
   // Open the gate for the edge that takes a captured pin, and hold it open in reset.
-  // The enable is taken from the pins, not the capture flops, so that a pulse in
-  // the cycle after a wake is not overwritten before the gated logic sees it.
+  // The pins open it for the edge at which the gated logic takes the capture
+  // flops, so that a pulse in the cycle after a wake is not overwritten before
+  // the gated logic sees it. The capture flops hold it open for the edge after
+  // that: a dispatch or a BIST start makes its unit busy only at the edge that
+  // takes it, too late for that edge's enable, and without them the next edge
+  // would be stopped.
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       enable <= 1'b1;
     end else begin
-      enable <= disp_valid || preq_credit || ret_credit || mbist_start || busy;
+      enable <= disp_valid || preq_credit || ret_credit || mbist_start ||
+                dispatch_valid || request_credit || return_credit || bist_start || busy;
     end
   end
 
