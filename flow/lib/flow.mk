@@ -1,7 +1,7 @@
 # Shared make rules of the layout flow
 
 # Show a stage's headlines while its whole output goes to the log
-progress = awk '/^(==|figure|check|scan|stamp|core|cells|clock|route|eco|view|saved|FLOW-FAIL|ERROR|Error)/ { print; fflush() }'
+progress = awk '/^(==|figure|check|scan|stamp|core|cells|clock|route|eco|patch|spares|view|saved|FLOW-FAIL|ERROR|Error)/ { print; fflush() }'
 
 # Run a layout script of a level: $(call run_layout,LEVEL,SCRIPT,LOG[,VARIABLES])
 run_layout = mkdir -p $(BUILD)/$(1)/logs && \
