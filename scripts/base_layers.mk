@@ -8,6 +8,8 @@ BASE_VIA_LANDING := M1
 BASE_RUN ?= current
 BASE_PART_GDS ?= $(BUILD)/cdec_part/final.gds
 BASE_TOP_GDS ?= $(BUILD)/bingata_cdec/bingata_cdec.gds
+BASE_PATCH_PART_GDS ?= $(PATCH_PART)/final.gds
+BASE_PATCH_TOP_GDS ?= $(PATCH_TOP)/bingata_cdec.gds
 BASE_COMMITTED ?= eco/base
 BASE_OUT := $(BUILD)/checks/base_layers
 BASE_TEST := $(BUILD)/checks/base_layers_test
@@ -25,14 +27,23 @@ base-layers:
 	@echo "== base-layer digest, top"
 	@$(BASE_LAYERS) --gds $(BASE_TOP_GDS) --run $(BASE_RUN) --out $(BASE_OUT)/bingata_cdec.txt
 
-# Compare both levels before failing, so that one run shows every difference
-base-layers-compare:
-	@status=0; \
-	echo "== base layers of the partition against $(BASE_COMMITTED)/cdec_part.txt"; \
-	$(BASE_LAYERS) --gds $(BASE_PART_GDS) --compare $(BASE_COMMITTED)/cdec_part.txt || status=1; \
-	echo "== base layers of the top against $(BASE_COMMITTED)/bingata_cdec.txt"; \
-	$(BASE_LAYERS) --gds $(BASE_TOP_GDS) --compare $(BASE_COMMITTED)/bingata_cdec.txt || status=1; \
+# Compare each level, base and patched, before failing, so that one run shows every difference
+base_layers_compare = status=0; \
+	for gds in $(2); do \
+	  echo "== base layers of $$gds against $(BASE_COMMITTED)/$(1).txt"; \
+	  $(BASE_LAYERS) --gds $$gds --compare $(BASE_COMMITTED)/$(1).txt || status=1; \
+	done; \
 	exit $$status
+
+.PHONY: base-layers-compare-part base-layers-compare-top
+
+base-layers-compare: base-layers-compare-part base-layers-compare-top
+
+base-layers-compare-part:
+	@$(call base_layers_compare,cdec_part,$(BASE_PART_GDS) $(BASE_PATCH_PART_GDS))
+
+base-layers-compare-top:
+	@$(call base_layers_compare,bingata_cdec,$(BASE_TOP_GDS) $(BASE_PATCH_TOP_GDS))
 
 # Runs on the partition alone, which takes a minute where the top takes several
 base-layers-test:

@@ -18,19 +18,23 @@ RUN_NAME := $(or $(RECORD_RUN),current)
 signoff: signoff-part signoff-top signoff-own-checks signoff-handoff signoff-record
 	@echo "signoff: both levels and the project's own checks have run"
 
-# Partition to GDS and views
+# Partition to GDS and views: release 1.3's base, then the patch on it
 signoff-part-layout:
 	@echo "== partition: layout to GDS and views"
 	$(MAKE) cdec_part cdec_part-gds cdec_part-abstract
+	@echo "== partition: metal-only patch"
+	$(MAKE) cdec_part-patch
 
 signoff-part: signoff-part-layout
 	@echo "== partition: sign-off"
 	signoff run signoff/cdec_part.toml $(SIGNOFF_ARGS)
 
-# Top to GDS on the partition's views
+# Top to GDS on the base partition's views, then on the patched partition
 signoff-top-layout: signoff-part-layout
 	@echo "== top: layout to GDS"
 	$(MAKE) bingata_cdec
+	@echo "== top: views, timing and GDS on the patched partition"
+	$(MAKE) bingata_cdec-patch
 
 signoff-top: signoff-top-layout signoff-part
 	@echo "== top: partition power from the partition's sign-off"
@@ -46,7 +50,7 @@ signoff-top: signoff-top-layout signoff-part
 signoff-own-checks: signoff-top-layout
 	$(MAKE) own-checks own-checks-test
 	$(MAKE) spare-report spare-report-test spare-pictures
-	$(MAKE) base-layers base-layers-test BASE_RUN="$(RUN_NAME)"
+	$(MAKE) base-layers base-layers-compare base-layers-test BASE_RUN="$(RUN_NAME)"
 	$(MAKE) power_table power_table-test POWER_RUN="$(RUN_NAME)" \
 	  $(if $(RECORD_RUN),POWER_DOC=doc/power_table.rst)
 

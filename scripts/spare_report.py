@@ -258,6 +258,27 @@ def read_spare_report(path, faults):
     return groups
 
 
+def read_patch(path, faults):
+    # Spares that a patch takes into use, with their roles and the nets of their pins
+    used = {}
+    wanted = {}
+    if not os.path.isfile(path):
+        raise Stop(f"patch: can't read {path}")
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if words[0] == "use" and len(words) >= 3:
+                used[words[1]] = " ".join(words[2:])
+            elif words[0] == "connect" and len(words) == 3:
+                owner, _, pin = words[1].rpartition("/")
+                wanted[(unescape(owner), pin)] = words[2]
+            else:
+                faults.add("input", f"{path} line {number}: can't read '{line.strip()[:60]}'")
+    return used, wanted
+
+
 def percentile(values, share):
     # Nearest rank
     ordered = sorted(values)
@@ -287,6 +308,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell, macro and partition LEFs")
     parser.add_argument("--spares", required=True, help="spares.rpt of the placement stage")
     parser.add_argument("--settings", required=True, help="setup.tcl of the level")
+    parser.add_argument("--patch", help="patch list whose used spares may leave their ties")
     parser.add_argument("--out", required=True, help="report in reStructuredText")
     arguments = parser.parse_args()
 
@@ -313,7 +335,10 @@ def main():
     if faults.count():
         print(f"FAILED: {faults.count()} faults", flush=True)
         return 1
-    print("PASSED: every spare group complete and within reach", flush=True)
+    if arguments.patch:
+        print("PASSED: every spare group complete or in use as the patch lists, and within reach", flush=True)
+    else:
+        print("PASSED: every spare group complete and within reach", flush=True)
     return 0
 
 
@@ -379,6 +404,15 @@ def run(arguments, faults):
     if not groups:
         faults.add("masters", f"no spare cells in {arguments.def_path}")
     group_of = {name: group for group, cells in groups.items() for name in cells.values()}
+    used, patch_nets = ({}, {})
+    if arguments.patch:
+        step(f"reading {arguments.patch}")
+        used, patch_nets = read_patch(arguments.patch, faults)
+        for name in sorted(used):
+            if name not in group_of:
+                faults.add("used", f"{name} is named as used in {arguments.patch} but is no spare in the DEF")
+    in_use = collections.defaultdict(list)
+    unlisted = set()
 
     net_of = {}
     for net, entry in nets.items():
@@ -436,6 +470,17 @@ def run(arguments, faults):
                 if pin_direction in ("INOUT", "FEEDTHRU") or pin in ("VDD", "VSS"):
                     continue
                 net = net_of.get((name, pin))
+                if (name, pin) in patch_nets and name in used:
+                    if net != patch_nets[(name, pin)]:
+                        fault("used", f"used spare {name} {pin} is on net {net}, not on {patch_nets[(name, pin)]}"
+                                      " as the patch lists")
+                    in_use[group].append(name)
+                    continue
+                free_state = (net is None or kind in TIE_OF_TYPE) if pin_direction == "OUTPUT" else \
+                    (kind == FLOP_TYPE and pin == FLOP_CLOCK_PIN) or ties.get(pin) is None or \
+                    net == f"spare_{group}_{ties.get(pin)}"
+                if not free_state and name not in used:
+                    unlisted.add(name)
                 if pin_direction == "OUTPUT":
                     if kind in TIE_OF_TYPE:
                         wanted = f"spare_{group}_{TIE_OF_TYPE[kind]}"
@@ -490,6 +535,14 @@ def run(arguments, faults):
                 fault("clock", f"{flop} {FLOP_CLOCK_PIN} is on net {net}, driven by {source},"
                                " which is no clock tree buffer, clock gate or clock port")
 
+    # Spares in use must be the ones that the patch names
+    for name in sorted(unlisted):
+        faults.add("used", f"{group_of[name]}: {name} is in use, but the patch list does not name it")
+    for name in sorted(used):
+        if name in group_of and name not in in_use[group_of[name]]:
+            faults.add("used", f"{group_of[name]}: {name} is named as used, but the patch connects none of its pins")
+    used_groups = {group for group, names in in_use.items() if names}
+
     # Groups against the placement report
     step(f"reading {arguments.spares}")
     placed_groups = read_spare_report(arguments.spares, faults)
@@ -499,7 +552,8 @@ def run(arguments, faults):
         for group in sorted(set(placed_groups) - set(groups)):
             faults.add("report", f"{group}: in spares.rpt but not in the DEF")
 
-    complete = sorted((group for group in groups if group not in incomplete), key=lambda text: int(text[1:]))
+    complete = sorted((group for group in groups if group not in incomplete and group not in used_groups),
+                      key=lambda text: int(text[1:]))
     group_boxes = {}
     for group, cells in groups.items():
         boxes = [box(name) for name in cells.values()]
@@ -570,17 +624,20 @@ def run(arguments, faults):
             continue
         others += 1
     share = spares / (spares + others) if spares + others else 0.0
-    step(f"placed cells other than spares: {others}; spares: {spares} ({100 * share:.2f}% of {spares + others})")
+    step(f"placed cells other than spares: {others}; spares: {spares} ({100 * share:.2f}% of {spares + others}),"
+         f" {len(used)} in use and {spares - len(used)} free")
 
     # Verdicts
     topics = [
         ("masters", f"{len(groups)} groups of {len(SPARE_TYPES)} cells with their masters"),
         ("ties", "every spare input on its group's tie, every tie net held to its group"),
-        ("outputs", "every spare output unconnected"),
+        ("outputs", "every free spare output unconnected"),
         ("clock", "every spare flop clocked from a clock net"),
         ("fixed", f"{spares} spares FIXED"),
         ("report", f"{len(placed_groups)} groups in spares.rpt, as in the DEF"),
     ]
+    if arguments.patch:
+        topics.append(("used", f"{len(used)} spares in use, each named and connected as the patch lists"))
     for topic, text in topics:
         if not faults.count(topic):
             print(f"PASS {topic}: {text}", flush=True)
@@ -592,11 +649,13 @@ def run(arguments, faults):
               f"against {distance_max:g} um and {distance_p95:g} um", flush=True)
 
     return write_report(arguments, design, groups, complete, group_boxes, placed_groups, nearby_unit,
-                        figures, (distance_max, distance_p95), (others, spares, macros), faults)
+                        figures, (distance_max, distance_p95), (others, spares, macros), faults,
+                        (used, patch_nets, group_of, used_groups))
 
 
 def write_report(arguments, design, groups, complete, group_boxes, placed_groups, nearby_unit,
-                 figures, limits, counts, faults):
+                 figures, limits, counts, faults, patch):
+    used, patch_nets, group_of, used_groups = patch
     distance_max, distance_p95 = limits
     others, spares, macros = counts
     lines = heading(f"Spare cells: {design['name']}", "=")
@@ -608,6 +667,16 @@ def write_report(arguments, design, groups, complete, group_boxes, placed_groups
               f"cells, which leaves out fill, tap and decap cells and the {macros} macros and blocks. "
               f"A group is complete when it has every cell with its master, every input on its tie, "
               f"no output connected and its flop on a clock net.", ""]
+    if arguments.patch:
+        lines += [f"The patch list {arguments.patch} takes {len(used)} spares into use, in "
+                  f"{len(used_groups)} groups, which no longer count as complete. The other "
+                  f"{spares - len(used)} spares are free.", ""]
+        lines += heading("Spares in use", "-")
+        rows = []
+        for name in sorted(used):
+            pins = ", ".join(f"{pin} {net}" for (owner, pin), net in sorted(patch_nets.items()) if owner == name)
+            rows.append([f"``{name}``", group_of.get(name, "-"), used[name], pins])
+        lines += rst_table("Spares in use", ["spare", "group", "role", "pins moved onto"], rows)
 
     # By type
     lines += heading("Spares by type", "-")
@@ -615,9 +684,11 @@ def write_report(arguments, design, groups, complete, group_boxes, placed_groups
     for kind, master, _ in SPARE_TYPES:
         present = sum(1 for group in groups if kind in groups[group])
         in_complete = sum(1 for group in complete if kind in groups[group])
-        rows.append([kind, master, present, in_complete])
-    rows.append(["all", "", sum(row[2] for row in rows), sum(row[3] for row in rows)])
-    lines += rst_table("Spare cells by type", ["type", "master", "cells", "in complete groups"], rows)
+        taken = sum(1 for group in groups if groups[group].get(kind) in used)
+        rows.append([kind, master, present, taken, present - taken, in_complete])
+    rows.append(["all", "", *[sum(row[index] for row in rows) for index in range(2, 6)]])
+    lines += rst_table("Spare cells by type", ["type", "master", "cells", "in use", "free",
+                                               "in complete groups"], rows)
 
     # By region
     lines += heading("Spares by region", "-")
@@ -634,7 +705,8 @@ def write_report(arguments, design, groups, complete, group_boxes, placed_groups
         unit, count = nearby_unit[group]
         rows.append([group, placed_groups.get(group, {}).get("region", "-"),
                      f"{area[0]:.3f}, {area[1]:.3f}", f"{area[2] - area[0]:.3f} x {area[3] - area[1]:.3f}",
-                     "yes" if group in complete else "no", f"{unit} ({count})" if count else "-"])
+                     "yes" if group in complete else ("in use" if group in used_groups else "no"),
+                     f"{unit} ({count})" if count else "-"])
     lines += [f"Each group's position is the lower-left corner of the box around its cells, in um. "
               f"The unit is the one with the most registers within {distance_max:g} um of the group's "
               f"centre.", ""]

@@ -1,5 +1,7 @@
 # Spare cell report of both levels
 
+COMMA := ,
+
 SPARE_PART_SETTINGS := flow/cdec_part/setup.tcl
 SPARE_TOP_SETTINGS := flow/bingata_cdec/setup.tcl
 SPARE_REPORT = python3 scripts/spare_report.py --lef $(CHECK_LEFS)
@@ -12,7 +14,7 @@ spare-report: spare-report-part spare-report-top
 spare-report-part:
 	@echo "== spare cells of the partition"
 	@$(SPARE_REPORT) --def $(CHECK_PART)/$(CHECK_STAGE).def --spares $(CHECK_PART)/reports/spares.rpt \
-	  --settings $(SPARE_PART_SETTINGS) --out $(CHECKS)/spares_cdec_part.rst
+	  --settings $(SPARE_PART_SETTINGS) --patch $(PATCH_PART_LIST) --out $(CHECKS)/spares_cdec_part.rst
 
 # The partition stands in the top's DEF as a block, so only the top's own registers are measured
 spare-report-top:
@@ -35,6 +37,11 @@ spare-report-test:
 	@$(call expect_failure,$(SPARE_TEST)/input_moved.log,^MISS g00: input spare_g00_nand2_1 B is on net rst_n,\
 	  $(SPARE_REPORT) --def $(SPARE_TEST)/input_moved.def --spares $(CHECK_PART)/reports/spares.rpt \
 	  --settings $(SPARE_PART_SETTINGS) --out $(SPARE_TEST)/input_moved.rst)
+	@echo "== spare report with a used spare that the patch list does not name, which must fail"
+	@sed -f tests/cases/spare_report_unnamed_spare.sed $(PATCH_PART_LIST) > $(SPARE_TEST)/unnamed_spare.list
+	@$(call expect_failure,$(SPARE_TEST)/unnamed_spare.log,^MISS g15: spare_g15_oai21 is in use$(COMMA) but the patch list does not name it,\
+	  $(SPARE_REPORT) --def $(PATCH_PART)/final.def --spares $(PATCH_PART)/reports/spares.rpt \
+	  --settings $(SPARE_PART_SETTINGS) --patch $(SPARE_TEST)/unnamed_spare.list --out $(SPARE_TEST)/unnamed_spare.rst)
 	@echo "spare-report-test: every case failed as it must"
 
 # Layout pictures with the spare groups marked, for the run records
