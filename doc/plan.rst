@@ -861,9 +861,9 @@ Spare cells
 
 Both levels carry groups of spare cells in their base layers, so that a
 functional fix found after the base layers are frozen needs new metal and vias
-only. The first fix that is planned is the gated edge that a partition loses
-on a wake (see Clock gating), and later ones are expected in the top's control
-units. The mix and the places of the groups therefore serve small fixes of
+only. The first fix, for the gated edge that a partition lost on a wake (see
+Clock gating), takes five spares of the ``part_clock`` group in release 1.4
+(see Patches), and later ones are expected in the top's control units. The mix and the places of the groups therefore serve small fixes of
 control logic beside the root gates, their enable flops and the state
 machines.
 
@@ -910,7 +910,7 @@ named ``spare_gNN_TYPE`` by group and type.
    * - ``flop``
      - ``SDFHx1`` (RVT)
      - 1
-     - A cycle of delay, as the wake fix needs. Synthesis maps the levels'
+     - A cycle of delay or a state bit. Synthesis maps the levels'
        registers to ``DFFHQNx1``, which scan turns into this cell.
    * - ``clock_gate``
      - ``ICGx2`` (SLVT)
@@ -1228,11 +1228,61 @@ below holds.
 A unit whose gate is closed takes an arriving input one cycle later than an
 open unit would, because its enable must see the request first. At the top
 the enable (``clock_on``) also qualifies each unit's ready and issue signals,
-so a unit acts only at edges that its gate passes. The partition captures a
-dispatch in its always-on flops, and its enable opens the gate for the edge
-that moves the dispatch into ``part_fetch``. The busy signal of ``part_fetch``
-reaches the enable only at that edge, so the next edge is stopped, and the
-first sector request leaves one cycle later than from an open partition.
+so a unit acts only at edges that its gate passes. The partition captures
+every pin that can arrive while it sleeps in its always-on flops. The pin
+opens the gate for the edge at which the gated logic takes the capture
+register, and the capture register holds it open for the edge after that,
+by which time the unit that the transfer made busy has raised ``busy``. A
+partition therefore takes a transfer at the same edges whether its gate was
+open or closed, and its wake costs no cycle at the ports.
+
+Up to release 1.3 the enable of ``part_clock`` took the pins and ``busy`` but
+not the capture registers. A unit that a captured transfer makes busy raises
+its busy signal at the edge that takes the transfer, which is too late for
+that edge's enable, so the next edge was stopped and the unit lost a cycle.
+The table gives the effect on each pin that ``part_clock`` captures on the
+ungated clock. Release 1.4 adds the four capture registers to the enable, in
+a metal-only patch on release 1.3's spare cells (see Patches).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 12 54
+
+   * - Pin
+     - Capture register
+     - Lost an edge
+     - Effect up to release 1.3
+   * - ``disp_valid``
+     - ``dispatch_valid``
+     - yes
+     - ``part_fetch`` took the dispatch at the first gated edge and raised
+       ``busy`` there, so the next edge was stopped and the first sector
+       request left one cycle later than from an open partition.
+   * - ``mbist_start``
+     - ``bist_start``
+     - yes
+     - ``part_mbist`` set ``running`` at the first gated edge, so the next
+       edge was stopped and the first March step came one cycle late. A BIST
+       run is seen only through the TAP, and its length has no bound there.
+   * - ``preq_credit``
+     - ``request_credit``
+     - no
+     - ``part_fetch`` counts the credit at the first gated edge. A request
+       that waits for a credit keeps ``busy`` high, so no work waited for the
+       next edge.
+   * - ``ret_credit``
+     - ``return_credit``
+     - no
+     - ``part_tile_buf`` counts the credit at the first gated edge, and a
+       word that waits for a credit keeps ``busy`` high.
+
+The fix costs one more open edge for each credit pulse that reaches an
+otherwise idle partition, since the capture register now holds the gate open
+for the edge after the one that counts it. A dispatch or a BIST start needs
+that edge anyway. An idle block receives no transfer, so idle power does not
+change. In the one-partition run the credits of the busy partition arrive
+while it is busy, apart from the few that return after its last request and
+its last pixel, which cost a few edges a tile in thousands.
 
 A single request into an idle block shows these costs at the ports. The
 figures below count ``clk`` cycles between the edges at which the two
@@ -1256,12 +1306,12 @@ the time the request reaches it.
      - ``meta_cache`` 1, ``mem_req`` 1
    * - Tile request whose header hits, compressed or raw tile
      - First sector request at ``mem_req``
-     - 15
-     - ``meta_cache`` 1, ``dispatch`` 1, partition 1
+     - 14
+     - ``meta_cache`` 1, ``dispatch`` 1
    * - Header beat at ``mem_ret``, compressed or raw tile
      - First sector request at ``mem_req``
-     - 15
-     - ``dispatch`` 1, partition 1
+     - 14
+     - ``dispatch`` 1
    * - Tile request whose header hits, clear tile
      - First beat at ``tile_ret``
      - 10
@@ -1271,15 +1321,17 @@ the time the request reaches it.
      - 10
      - ``clear_expand`` 1, ``ret_merge`` 1
 
-A gate of ``meta_cache``, ``dispatch``, ``clear_expand``, ``mem_req``,
-``ret_merge`` or a partition that stays open after its unit is idle shortens
-one of these figures by a cycle. The idle_wake and idle_power runs time every
-such request against them, so the bench fails on one of these gates that
-closes later than stated here. The gates of ``mem_ret`` and of the fill and
-pixel slices open ahead of their work, so a wake costs no cycle at the ports,
-and the ``mbist`` gate is seen only through the TAP. The bench cannot see
-whether these four kinds of gate close. An open gate costs only idle power,
-which the power ratio check measures.
+Up to release 1.3 the two compressed and raw rows read 15, with a cycle for
+the partition's lost edge. A gate of ``meta_cache``, ``dispatch``,
+``clear_expand``, ``mem_req`` or ``ret_merge`` that stays open after its unit
+is idle shortens one of these figures by a cycle. The idle_wake and
+idle_power runs time every such request against them, so the bench fails on
+one of these gates that closes later than stated here. The gates of
+``mem_ret``, of the fill and pixel slices and of the partitions open ahead of
+their work, so a wake costs no cycle at the ports, and the ``mbist`` gate is
+seen only through the TAP. The bench cannot see whether these five kinds of
+gate close. An open gate costs only idle power, which the power ratio check
+measures.
 
 A transfer is never presented to flops whose clock may be stopped. Either the
 capture register is always on, or the receiver's ready comes from an always-on
