@@ -41,15 +41,15 @@ signoff-top: signoff-top-layout signoff-part
 	$(MAKE) macro_power macro_power-test
 	@echo "== top: sign-off"
 	signoff run signoff/bingata_cdec.toml $(SIGNOFF_ARGS)
-	@echo "== top: the own check that stands in for the open DRC item"
-	$(MAKE) nested_markers nested_markers-test nested_markers-draws
+	@echo "== top: the own checks that stand in for the open DRC and frozen items"
+	$(MAKE) nested_markers nested_markers-test nested_markers-draws frozen-top frozen-top-test
 	@echo "== top: drop of both levels together, and its maps"
 	$(MAKE) ir_drop ir_drop-test ir_maps POWER_RUN="$(RUN_NAME)"
 
 # The own checks read both levels' final netlists
 signoff-own-checks: signoff-top-layout
 	$(MAKE) own-checks own-checks-test
-	$(MAKE) spare-report spare-report-test spare-pictures
+	$(MAKE) spare-report spare-report-test spare-pictures patch-wires
 	$(MAKE) base-layers base-layers-compare base-layers-test BASE_RUN="$(RUN_NAME)"
 	$(MAKE) power_table power_table-test POWER_RUN="$(RUN_NAME)" \
 	  $(if $(RECORD_RUN),POWER_DOC=doc/power_table.rst)

@@ -44,7 +44,7 @@ spare-report-test:
 	  --settings $(SPARE_PART_SETTINGS) --patch $(SPARE_TEST)/unnamed_spare.list --out $(SPARE_TEST)/unnamed_spare.rst)
 	@echo "spare-report-test: every case failed as it must"
 
-# Layout pictures with the spare groups marked, for the run records
+# Layout pictures with the spare groups marked, and the patch's used spares apart, for the run records
 SPARE_PICTURE = python3 scripts/spare_picture.py
 
 .PHONY: spare-pictures
@@ -52,6 +52,15 @@ spare-pictures:
 	@echo "== layout pictures with the spare groups marked"
 	@mkdir -p $(CHECKS)
 	@$(SPARE_PICTURE) --gds $(CHECK_PART)/final.gds --spares $(CHECK_PART)/reports/spares.rpt \
-	  --out $(CHECKS)/spares_cdec_part.png
+	  --patch $(PATCH_PART_LIST) --patch-def $(PATCH_PART)/final.def --out $(CHECKS)/spares_cdec_part.png
 	@$(SPARE_PICTURE) --gds $(CHECK_TOP)/bingata_cdec.gds --spares $(CHECK_TOP)/reports/spares.rpt \
+	  --patch $(PATCH_PART_LIST) --patch-def $(PATCH_PART)/final.def --patch-cell cdec_part \
 	  --mark 3 --out $(CHECKS)/spares_bingata_cdec.png
+
+# Wires and vias of the partition's patch, for the run records
+.PHONY: patch-wires
+patch-wires:
+	@echo "== wires and vias of the partition's patch"
+	@mkdir -p $(CHECKS)
+	@python3 scripts/patch_wires.py --base $(BUILD)/cdec_part/final.def --patched $(PATCH_PART)/final.def \
+	  --run $(or $(RECORD_RUN),current) --out $(CHECKS)/patch_wires.rst
