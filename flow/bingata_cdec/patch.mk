@@ -21,12 +21,17 @@ bingata_cdec-patch: $(addprefix $(PATCH_TOP)/,$(PATCH_TOP_COPIES)) \
   $(foreach mode,$(TOP_MODES),$(PATCH_TOP)/reports/timing_$(mode).rpt) $(PATCH_TOP)/bingata_cdec.gds \
   $(PATCH_TOP)/final.png
 
-# Copy the base, and check that the partition's pins and blockages are the base's
-$(addprefix $(PATCH_TOP)/,$(PATCH_TOP_COPIES)): $(PATCH_TOP)/%: $(TOP)/% $(PATCH_PART)/cdec_part.lef $(PART)/cdec_part.lef
+# Check that the partition's pins and blockages are the base's
+$(PATCH_TOP)/abstract.same: $(PART)/cdec_part.lef $(PATCH_PART)/cdec_part.lef
 	@mkdir -p $(@D)
-	@cmp -s $(PART)/cdec_part.lef $(PATCH_PART)/cdec_part.lef || \
-	  { echo "FLOW-FAIL the patched partition's abstract differs from the base's"; exit 1; }
-	@cp $< $@
+	@cmp -s $^ || { echo "FLOW-FAIL the patched partition's abstract differs from the base's"; exit 1; }
+	@echo "check: the patched partition's abstract equals the base's"
+	@touch $@
+
+# Copy the base with its dates, which the checks compare
+$(addprefix $(PATCH_TOP)/,$(PATCH_TOP_COPIES)): $(PATCH_TOP)/%: $(TOP)/% | $(PATCH_TOP)/abstract.same
+	@mkdir -p $(@D)
+	@cp -p $< $@
 
 # Timing of each mode on the patched partition's views
 $(PATCH_TOP)/reports/timing_%.rpt: $(PATCH_TOP)/final.odb $(PATCH_TOP)/bingata_cdec_slow.spef \
