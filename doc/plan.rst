@@ -1048,6 +1048,97 @@ on a partition rewritten in another order and on one with an added V1 via,
 and failing on one inverter moved by a site, on one inverter swapped for the
 next drive, and on a register file moved by a site.
 
+Patches
+-------
+
+A functional fix after the base layers are frozen is made as a patch on the
+level's release database. The RTL is fixed and synthesized again, and the
+changed registers' fan-in cones, compared with the base netlist's, give the
+gates to add. These are mapped onto the spares of the nearest group and
+written as a list, one edit a line with its reason, in
+``flow/LEVEL/patch.list``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Edit
+     - Meaning
+   * - ``use SPARE ROLE``
+     - The spare is taken into use and keeps its name. ROLE says what it now
+       does.
+   * - ``connect INSTANCE/PIN NET``
+     - The pin leaves its net, a tie net included, and joins NET, which is
+       made if it is new.
+
+The patch stage reads the level's final database from the same build, which
+a clean checkout builds as release 1.3's base (see Base layers), applies the
+list, takes the wires off every net whose pins changed, and routes those nets
+alone, in the global and the detailed router's incremental modes. It stops on
+any cell added, removed, moved or resized, on a spare connected off its tie
+that the list does not name, on any router violation or wiring fault, and on
+a signal wire in the reserved M6 bands or over the M5 pin columns. A further
+stage reports the worst setup and hold slack through every net of the patch,
+in every mode at both corners.
+
+The top is not built again. Its release database, netlists, parasitics and
+stage reports are copied, after a check that the patched partition's abstract
+equals the base's, and its timing, timing views and GDS are made again on the
+patched partition's views and layout. The top's sign-off, flat timing, drop
+and power read the patched partition. ``make cdec_part bingata_cdec`` still
+builds release 1.3's layouts, into ``build/cdec_part`` and
+``build/bingata_cdec``, and ``make cdec_part-patch bingata_cdec-patch`` builds
+the release on them, into ``build/patch``.
+
+Sign-off compares the patched netlist with the synthesis of the fixed RTL and
+with the RTL, and its frozen check compares each level with its release 1.3
+DEF: ports, pins, pin order, outline, placement, base layers and the clock
+tree at the partition, and the netlist as well at the top. The DEF stands in
+for the database because the sign-off command's database reader refuses the
+router's newer schema. The command refuses a start whose content equals the
+final layout, which the top's must, so ``make frozen-top`` compares the top's
+final DEF with its start instead. ``make base-layers-compare`` holds the
+rebuilt base and the patched GDS of both levels to ``eco/base``, and ``make
+spare-report`` lists the used spares apart from the free ones and fails on a
+used spare that the list does not name.
+
+Release 1.4 takes five spares of the ``part_clock`` group (``g15``) to add
+the four capture registers to the root gate's enable (see Clock gating). The
+capture flops drive only ``QN``, so each NAND gives the OR of two of them. The
+base cone of the enable (``_11546_``) stays as it is and is cut from the
+enable register's ``D``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 34 42
+
+   * - Spare
+     - Now
+     - Pins moved onto
+   * - ``spare_g15_nand2_0``
+     - ``dispatch_valid`` or ``request_credit``
+     - A ``_01923_`` (``dispatch_valid`` QN), B ``_01973_``
+       (``request_credit`` QN), Y ``patch_port_held_0``
+   * - ``spare_g15_nand2_1``
+     - ``return_credit`` or ``bist_start``
+     - A ``_01897_`` (``return_credit`` QN), B ``_01909_`` (``bist_start``
+       QN), Y ``patch_port_held_1``
+   * - ``spare_g15_nor2_0``
+     - No port register holds a transfer
+     - A ``patch_port_held_0``, B ``patch_port_held_1``, Y
+       ``patch_port_idle``
+   * - ``spare_g15_inv_0``
+     - Base enable cone, inverted
+     - A ``_11546_``, Y ``patch_busy_n``
+   * - ``spare_g15_oai21``
+     - Next enable, the base cone or a port register
+     - A1 ``patch_busy_n``, B ``patch_port_idle``, Y ``patch_enable_next``,
+       A2 stays on ``spare_g15_lo``
+
+The enable register's ``D`` moves from ``_11546_`` to ``patch_enable_next``.
+The patch leaves the group's other ten cells free, and the registers near
+``part_clock`` are within reach of the complete groups ``g05`` and ``g16``.
+
 Power
 =====
 
@@ -1437,11 +1528,19 @@ of the interface specification.
 Mutants that change no output
 -----------------------------
 
-Four mutants of the sign-off command's default draw survive the bench
-(runs S3, S5, S8, S9, S10 and S12). None of them changes an output under any input sequence
-that the interface allows, but the command's proof did not decide them, so
-they stay counted as survivors. The reasons follow from the RTL, and no run of
-the bench is meant to catch them.
+Six mutants of the sign-off command's draws survive the bench in release 1.4:
+7, 97, 105 and 107, as in runs S3, S5, S8, S9, S10 and S12, and 14 and 103,
+which hold a partition's gate open. None of them changes an output under any
+input sequence that the interface allows, but the command's proof did not
+decide them, so they stay counted as survivors. The reasons follow from the
+RTL, and no run of the bench is meant to catch them.
+
+Up to release 1.3 the bench caught 14 and 103, because an open partition gate
+kept the edge that a closed one lost on a wake, and the idle_wake and
+idle_power runs timed that edge. Since the fix a partition takes a transfer
+at the same edges with its gate open or closed, so a gate that stays open
+costs only idle power, which the power ratio check measures and the bench
+cannot see.
 
 .. list-table::
    :header-rows: 1
@@ -1459,6 +1558,15 @@ the bench is meant to catch them.
        ``pixel_valid`` is high only after an edge at which ``fragment_valid``
        was high, and at that edge both designs load the same value. In BIST
        mode the address is ``bist_address``.
+   * - 14, partition
+     - The test enable of the partition's root gate is stuck high, so the
+       gate passes every edge
+     - Every unit of the partition holds its state while it is idle, and
+       acts only on a transfer or on its own busy state. A transfer is taken
+       at the same edges with the gate open or closed (see Clock gating), so
+       the extra edges change no register that reaches an output. In reset
+       the synchronized reset is asserted at once, so an extra edge there
+       only applies the reset.
    * - 97, partition
      - ``u_mbist.tile_write`` stays high in the last March element (up r0)
      - The extra writes store ``bist_data``, which is 0 in that element, into
@@ -1474,6 +1582,11 @@ the bench is meant to catch them.
        ``coarse_valid`` reaches only ``field_valid``, which is held in reset,
        the gate enable, which reset already sets, and data registers that are
        read only while ``field_valid`` is high.
+   * - 103, partition
+     - ``field_valid`` is stuck high in ``u_extract.busy``, so the
+       partition's request never falls and its gate stays open
+     - The same as for 14: the gate only passes edges at which every unit
+       holds its state. ``busy`` reaches nothing but the gate's enable.
    * - 107, top
      - The function-mode write enable of line-buffer register file 1 in
        ``u_part2`` is stuck high
