@@ -21,6 +21,8 @@ ci-function:
 	signoff run signoff/cdec_part.toml --only lock,design,bench,coverage,mutants
 	@echo "== top: lock, design, bench, coverage, mutants"
 	signoff run signoff/bingata_cdec.toml --only lock,design,bench,coverage,mutants
+	@echo "== partition bench on the enable without its capture registers, which must fail"
+	$(MAKE) wake-fix-test
 
 # Partition through global placement, its equivalence, floorplan checks and grid drop,
 # then on to its final layout for the abstract, the patch, the spare report and the base layers
