@@ -25,7 +25,7 @@ $(PATCH_PART)/synth.v: $(PATCH_PART)/synth.stamp
 	  $(SYNTH_RUN) 2>&1 | tee $(PATCH_PART)/logs/synth.log | $(SYNTH_PROGRESS)
 	@test -s $@
 
-cdec_part-patch: $(PATCH_PART)/final.gds $(PATCH_PART)/cdec_part.lef \
+cdec_part-patch: $(PATCH_PART)/synth.v $(PATCH_PART)/final.gds $(PATCH_PART)/cdec_part.lef \
   $(foreach corner,slow typical fast,$(PATCH_PART)/cdec_part_$(corner).lib) \
   $(foreach mode,$(PART_MODES),$(PATCH_PART)/reports/final_$(mode)/timing.rpt $(PATCH_PART)/reports/patch_paths_$(mode).rpt) \
   $(PATCH_PART)/final.png $(PATCH_PART)/reports/spares.rpt
