@@ -48,7 +48,8 @@ signoff-top: signoff-top-layout signoff-part
 
 # The own checks read both levels' final netlists
 signoff-own-checks: signoff-top-layout
-	$(MAKE) own-checks own-checks-test
+	$(MAKE) own-checks
+	$(MAKE) own-checks-test
 	$(MAKE) spare-report spare-report-test spare-pictures patch-wires
 	$(MAKE) base-layers base-layers-compare base-layers-test BASE_RUN="$(RUN_NAME)"
 	$(MAKE) power_table power_table-test POWER_RUN="$(RUN_NAME)" \
