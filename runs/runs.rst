@@ -848,3 +848,69 @@ in the last column says what the run decided.
      - 0
      - -
      - s12_release.rst
+   * - S12
+     - b02298e
+     - both
+     - make signoff, clean checkout (release 1.3)
+     - +91.1 / +68.9 (sign-off)
+     - 0
+     - +7.5 / +6.4 (sign-off)
+     - 0
+     - 0
+     - 3,262 / 11,838
+     - s12_release.rst
+   * - P20
+     - S12's partition with the wake patch (d31b2c2)
+     - cdec_part
+     - patch, views and GDS; sign-off
+     - +91.0 (sign-off)
+     - 0
+     - +7.5 (sign-off)
+     - 0
+     - 0
+     - 3,262
+     - s15_patch.rst
+   * - T40
+     - S12's top on P20's views and GDS (1b150f7)
+     - bingata_cdec
+     - timing, views and GDS; sign-off (frozen refused, partition report stale)
+     - +68.9 (sign-off)
+     - 0
+     - +6.4 (sign-off)
+     - 0
+     - 0
+     - 11,838
+     - s15_patch.rst
+   * - S13
+     - 8aeff5a
+     - both
+     - make signoff, clean checkout; stopped at the partition's sign-off
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - -
+     - s15_patch.rst
+   * - S14
+     - f69ba29
+     - both
+     - make signoff, clean checkout; partition sign-off, then stopped at the partition-power case
+     - +91.0 (sign-off)
+     - 0
+     - +7.5 (sign-off)
+     - 0
+     - 0
+     - 3,262 / 11,838
+     - s15_patch.rst
+   * - S15
+     - 0aa371f
+     - both
+     - make signoff, clean checkout (release 1.4)
+     - +91.0 / +68.9 (sign-off)
+     - 0
+     - +7.5 / +6.4 (sign-off)
+     - 0
+     - 0
+     - 3,262 / 11,838
+     - s15_patch.rst
