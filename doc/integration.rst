@@ -410,9 +410,44 @@ specification describes under Spare cells. The views carry them as follows.
 The top's GDS holds each partition's GDS, spares included, and the top's
 netlist reads the partition by its netlist of the same release.
 
-``eco/base/`` holds the base-layer digest of each level's GDS of the release,
+Release 1.4 is release 1.3's layout of both levels with a metal-only patch in
+the partition (the specification, Patches). Five spares of the partition's
+``g15`` group are in use: ``spare_g15_nand2_0``, ``spare_g15_nand2_1``,
+``spare_g15_nor2_0``, ``spare_g15_inv_0`` and ``spare_g15_oai21``, on the new
+nets ``patch_port_held_0``, ``patch_port_held_1``, ``patch_port_idle``,
+``patch_busy_n`` and ``patch_enable_next``. The partition's views show the
+patch as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Against release 1.3
+   * - ``cdec_part.gds``
+     - New wires and vias on the 12 nets of the patch, V1 to V5 and M2 to M6,
+       outside the reserved M6 bands. The base layers equal ``eco/base``.
+   * - ``cdec_part.v``, ``cdec_part_*.spef``
+     - The five spares connected as the patch lists, and the new and rerouted
+       nets
+   * - ``cdec_part.lef``
+     - The same file: its pins and blockages are release 1.3's
+   * - ``cdec_part_*.lib``
+     - Written again from the patched layout. The arcs of ``disp_valid``,
+       ``preq_credit``, ``ret_credit`` and ``mbist_start``, which reach the
+       gate's enable register through two more gates, move by up to 55 ps
+       at SS and 26 ps at FF. Every other arc moves by under 0.5 ps, and
+       the templates are numbered anew (run S15).
+
+The top's own layout, netlist and parasitics are release 1.3's. Its GDS is
+merged again with the patched partition's, and its timing views are written
+again from the patched partition's views. Each copy of the partition holds
+the patch.
+
+``eco/base/`` holds the base-layer digest of each level's GDS of release 1.3,
 written by ``make base-layers``. An ECO's GDS must match it on every base
-layer: run ``make base-layers-compare`` on the ECO's build. A digest that
+layer: ``make base-layers-compare`` compares the rebuilt base and the patched
+GDS of both levels with it. A digest that
 differs names the layer, and any change to a cell's place or cell, to fill or
 to a macro's place fails it.
 

@@ -380,7 +380,8 @@ insertion of 146.8 ps at SS and 98.2 ps at FF gives a lag of 48.1 ps at SS
 for the 35 ps at FF; the run did not measure the lag that the final layout
 gives. The top's sign-off, which times the paths across the partition pins
 through the partition's views, reads +6.4 ps of hold at FF, on a path inside
-the top.
+the top. Release 1.4 keeps the top's tree, and the patched partition's views
+move its insertion by 0.02 ps (run S15).
 
 With the spare groups in place, the partition's tree is built with 25 ps of
 skew, where 15 ps put a buffer between the root gate and its branches and
@@ -396,11 +397,11 @@ leaves larger buffers (run S12).
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure (run S12)
+   * - Figure (run S15)
      - ``cdec_part``
      - ``bingata_cdec``
    * - Mean ``clk`` insertion at the registers, SS / FF
-     - 146.8 / 98.2 ps (timing views)
+     - 146.9 / 98.2 ps (timing views; 146.8 / 98.2 in run S12)
      - 317.0 / 215.1 ps
    * - Partition flops behind the top's register mean, SS / FF
      - -
@@ -942,15 +943,15 @@ take from placement (1.52 um2 a group) stays under 0.4% of each core.
    * - ``cdec_part``
      - 15 on a 5 x 3 lattice over the core, 3 at ``part_clock``,
        ``part_fetch`` and ``part_ctx``
-     - 270
-     - 1.45% of 18,596 (run S12)
+     - 270, 5 in use
+     - 1.45% of 18,596 (run S15)
      - 30 / 22 um
    * - ``bingata_cdec``
      - 45 on lattices over the bands and channels, 7 by the control of
        ``clock_ctrl``, ``dispatch``, ``mem_req``, ``mem_ret``, ``ret_merge``
        and ``meta_cache``
      - 780
-     - 1.48% of 52,767 (run S12)
+     - 1.48% of 52,767 (run S15)
      - 35 / 26 um
 
 A lattice point stands at the middle of each cell of an even grid over its
@@ -972,7 +973,7 @@ lies half a pitch away in each direction: 11.5 + 12.8 um in the partition and
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - Distance to the nearest complete group (run S12)
+   * - Distance to the nearest complete group (run S15)
      - Limit
      - ``cdec_part``
      - ``bingata_cdec``
@@ -982,12 +983,16 @@ lies half a pitch away in each direction: 11.5 + 12.8 um in the partition and
      - 28.4 um
    * - Registers, 95%
      - 22 / 26 um
-     - 18.5 um
+     - 18.7 um
      - 23.2 um
    * - Root gates, farthest
      - 30 / 35 um
-     - 5.5 um
+     - 6.8 um
      - 21.6 um
+
+A group with a spare in use no longer counts as complete, so since release
+1.4 the partition's distances leave out ``g15``. In run S12, with every group
+complete, they were 25.6 and 18.5 um, and 5.5 um to the root gate.
 
 Tie-off and the spare flops
 ---------------------------
@@ -1179,10 +1184,10 @@ each partition's measured full-load power, cells and SRAMs together, as
 is missing, because without it the top would pass with most of its load absent.
 ``make macro_power`` writes the figure from the partition's latest sign-off
 report, as its cells' full-load power plus 7.8 mW for its register files
-(17.365 mW in run S12), and refuses a report that did not judge the current
+(17.366 mW in run S15), and refuses a report that did not judge the current
 partition GDS. The own check ``ir_drop`` adds the top's drop at each partition
 copy to the partition's own worst drop, scales the sum to 1.25 times full load
-and holds each rail to 3%. Run S12 gives 2.09% on VDD and 1.63% on VSS.
+and holds each rail to 3%. Run S15 gives 2.09% on VDD and 1.63% on VSS, as run S12 did.
 
 .. list-table::
    :header-rows: 1
@@ -1197,8 +1202,8 @@ and holds each rail to 3%. Run S12 gives 2.09% on VDD and 1.63% on VSS.
    * - Block
      - about 93 mW, 1.4 W/mm2
 
-The top's sign-off in run S12 measures 115.8 mW at TT on the workload, with
-each partition copy counted at its own 17.365 mW, and the power table gives
+The top's sign-off in run S15 measures 115.8 mW at TT on the workload, with
+each partition copy counted at its own 17.366 mW, and the power table gives
 each level's share on the three workloads.
 
 Full-load power
@@ -1207,7 +1212,7 @@ Full-load power
 The power table counts each level's cells over the full-load window at TT on
 sign-off's parasitics, and each SRAM and register file at the figure above
 while one of its enables is asserted. ``make power_breakdown`` splits the
-cells' figure by class, by unit and by clock gate. In run S12 the block draws
+cells' figure by class, by unit and by clock gate. In runs S12 and S15 the block draws
 107.15 mW at full load, of which 39.40 mW are the SRAMs and register files,
 and 0.06 mW the spare cells.
 
@@ -1373,7 +1378,9 @@ for the edge after the one that counts it. A dispatch or a BIST start needs
 that edge anyway. An idle block receives no transfer, so idle power does not
 change. In the one-partition run the credits of the busy partition arrive
 while it is busy, apart from the few that return after its last request and
-its last pixel, which cost a few edges a tile in thousands.
+its last pixel. The power table of run S15 equals run S12's at its two
+decimals: 9.32 mW for the busy partition and 0.10 mW for each idle one in
+the one-partition run, and 0.10 mW for each partition in idle.
 
 A single request into an idle block shows these costs at the ports. The
 figures below count ``clk`` cycles between the edges at which the two
