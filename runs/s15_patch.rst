@@ -169,8 +169,9 @@ in flat timing. It needed no change of its own.
 Time
 ====
 
-The times below were measured in run S15's checkout after the run, one make
-call at a time on an otherwise idle machine, with 8 threads. The rebuilt
+The times below were measured in run S15's checkout of commit 0aa371f after
+the run, one make call at a time on an otherwise idle machine, with 8
+threads. The rebuilt
 patched and base DEFs equal run S15's.
 
 .. list-table::
