@@ -15,9 +15,7 @@ include flow/lib/flow.mk
 all: cdec_part
 
 include flow/cdec_part/part.mk
-include flow/cdec_part/patch.mk
 -include flow/bingata_cdec/top.mk
--include flow/bingata_cdec/patch.mk
 -include scripts/checks.mk
 -include scripts/spares.mk
 -include scripts/base_layers.mk

@@ -8,8 +8,6 @@ BASE_VIA_LANDING := M1
 BASE_RUN ?= current
 BASE_PART_GDS ?= $(BUILD)/cdec_part/final.gds
 BASE_TOP_GDS ?= $(BUILD)/bingata_cdec/bingata_cdec.gds
-BASE_PATCH_PART_GDS ?= $(PATCH_PART)/final.gds
-BASE_PATCH_TOP_GDS ?= $(PATCH_TOP)/bingata_cdec.gds
 BASE_COMMITTED ?= eco/base
 BASE_OUT := $(BUILD)/checks/base_layers
 BASE_TEST := $(BUILD)/checks/base_layers_test
@@ -27,23 +25,19 @@ base-layers:
 	@echo "== base-layer digest, top"
 	@$(BASE_LAYERS) --gds $(BASE_TOP_GDS) --run $(BASE_RUN) --out $(BASE_OUT)/bingata_cdec.txt
 
-# Compare each level, base and patched, before failing, so that one run shows every difference
-base_layers_compare = status=0; \
-	for gds in $(2); do \
-	  echo "== base layers of $$gds against $(BASE_COMMITTED)/$(1).txt"; \
-	  $(BASE_LAYERS) --gds $$gds --compare $(BASE_COMMITTED)/$(1).txt || status=1; \
-	done; \
-	exit $$status
+# Compare a level's GDS with its committed digest
+base_layers_compare = echo "== base layers of $(2) against $(BASE_COMMITTED)/$(1).txt" && \
+	$(BASE_LAYERS) --gds $(2) --compare $(BASE_COMMITTED)/$(1).txt
 
 .PHONY: base-layers-compare-part base-layers-compare-top
 
 base-layers-compare: base-layers-compare-part base-layers-compare-top
 
 base-layers-compare-part:
-	@$(call base_layers_compare,cdec_part,$(BASE_PART_GDS) $(BASE_PATCH_PART_GDS))
+	@$(call base_layers_compare,cdec_part,$(BASE_PART_GDS))
 
 base-layers-compare-top:
-	@$(call base_layers_compare,bingata_cdec,$(BASE_TOP_GDS) $(BASE_PATCH_TOP_GDS))
+	@$(call base_layers_compare,bingata_cdec,$(BASE_TOP_GDS))
 
 # Runs on the partition alone, which takes a minute where the top takes several
 base-layers-test:
@@ -71,24 +65,3 @@ base-layers-test:
 	@echo "== comparison with a missing digest file, which must fail"
 	@$(call expect_failure,$(BASE_TEST)/missing.log,^FAIL: no digest file,\
 	  $(BASE_LAYERS) --gds $(BASE_PART_GDS) --compare $(BASE_TEST)/missing.txt)
-
-# The top's layout against its release 1.3 start
-# The sign-off's frozen check stops when the start equals the final layout, which
-# it must at the top, so the DEFs are compared here byte for byte.
-FROZEN_TOP_START := $(BUILD)/bingata_cdec/final.def
-FROZEN_TOP_FINAL := $(PATCH_TOP)/final.def
-frozen_top = ( if cmp $(1) $(FROZEN_TOP_START); then \
-	  echo "PASS frozen-top: $(1) equals its start $(FROZEN_TOP_START)"; \
-	else echo "FAIL frozen-top: $(1) differs from its start $(FROZEN_TOP_START)"; exit 1; fi )
-
-.PHONY: frozen-top frozen-top-test
-
-frozen-top:
-	@echo "== top layout against its release 1.3 start"
-	@$(call frozen_top,$(FROZEN_TOP_FINAL))
-
-frozen-top-test:
-	@echo "== top layout with one spare moved by a site, which must fail"
-	@mkdir -p $(BASE_TEST)
-	@sed -f tests/cases/frozen_top_moved.sed $(FROZEN_TOP_FINAL) > $(BASE_TEST)/frozen_top_moved.def
-	@$(call expect_failure,$(BASE_TEST)/frozen_top_moved.log,^FAIL frozen-top,$(call frozen_top,$(BASE_TEST)/frozen_top_moved.def))

@@ -3,10 +3,9 @@
 CHECKS := $(BUILD)/checks
 
 # Layout stage that the checks read: final, or placed while the layout is early
-# The final layouts are release 1.3's base with the partition's metal-only patch.
 CHECK_STAGE ?= final
-CHECK_PART := $(if $(filter final,$(CHECK_STAGE)),$(PATCH_PART),$(BUILD)/cdec_part)
-CHECK_TOP := $(if $(filter final,$(CHECK_STAGE)),$(PATCH_TOP),$(BUILD)/bingata_cdec)
+CHECK_PART := $(BUILD)/cdec_part
+CHECK_TOP := $(BUILD)/bingata_cdec
 
 CHECK_LEFS := $(TECH_LEF) $(CELL_LEFS) \
   $(call macro_lefs,fakeram_256x128 fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64) \

@@ -25,14 +25,13 @@ ci-function:
 	$(MAKE) wake-fix-test
 
 # Partition through global placement, its equivalence, floorplan checks and grid drop,
-# then on to its final layout for the abstract, the patch, the spare report and the base layers
+# then on to its final layout for the abstract, the spare report and the base layers
 ci-layout:
 	@echo "== partition flow through placement"
 	$(MAKE) cdec_part-place cdec_part-equiv cdec_part-check cdec_part-check-test cdec_part-abstract \
 	  cdec_part-drop cdec_part-drop-test
-	@echo "== partition patch, spare cells and base layers, and their bad inputs"
-	$(MAKE) cdec_part-gds cdec_part-patch spare-report-part spare-report-test base-layers-compare-part \
-	  base-layers-test
+	@echo "== partition spare cells and base layers, and their bad inputs"
+	$(MAKE) cdec_part-gds spare-report-part spare-report-test base-layers-compare-part base-layers-test
 
 # Constraints of both levels before routing
 ci-early:

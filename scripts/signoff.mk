@@ -18,31 +18,27 @@ RUN_NAME := $(or $(RECORD_RUN),current)
 signoff: signoff-part signoff-top signoff-own-checks signoff-handoff signoff-record
 	@echo "signoff: both levels and the project's own checks have run"
 
-# Partition to GDS and views: release 1.3's base, then the patch on it
+# Partition to GDS and views
 signoff-part-layout:
 	@echo "== partition: layout to GDS and views"
 	$(MAKE) cdec_part cdec_part-gds cdec_part-abstract
-	@echo "== partition: metal-only patch"
-	$(MAKE) cdec_part-patch
 
 signoff-part: signoff-part-layout
 	@echo "== partition: sign-off"
 	signoff run signoff/cdec_part.toml $(SIGNOFF_ARGS)
 
-# Top to GDS on the base partition's views, then on the patched partition
+# Top to GDS on the partition's views
 signoff-top-layout: signoff-part-layout
 	@echo "== top: layout to GDS"
 	$(MAKE) bingata_cdec
-	@echo "== top: views, timing and GDS on the patched partition"
-	$(MAKE) bingata_cdec-patch
 
 signoff-top: signoff-top-layout signoff-part
 	@echo "== top: partition power from the partition's sign-off"
 	$(MAKE) macro_power macro_power-test
 	@echo "== top: sign-off"
 	signoff run signoff/bingata_cdec.toml $(SIGNOFF_ARGS)
-	@echo "== top: the own checks that stand in for the open DRC and frozen items"
-	$(MAKE) nested_markers nested_markers-test nested_markers-draws frozen-top frozen-top-test
+	@echo "== top: the own check that stands in for the open DRC item"
+	$(MAKE) nested_markers nested_markers-test nested_markers-draws
 	@echo "== top: drop of both levels together, and its maps"
 	$(MAKE) ir_drop ir_drop-test ir_maps POWER_RUN="$(RUN_NAME)"
 
@@ -50,7 +46,7 @@ signoff-top: signoff-top-layout signoff-part
 signoff-own-checks: signoff-top-layout
 	$(MAKE) own-checks
 	$(MAKE) own-checks-test
-	$(MAKE) spare-report spare-report-test spare-pictures patch-wires
+	$(MAKE) spare-report spare-report-test spare-pictures
 	$(MAKE) base-layers base-layers-compare base-layers-test BASE_RUN="$(RUN_NAME)"
 	$(MAKE) power_table power_table-test POWER_RUN="$(RUN_NAME)" \
 	  $(if $(RECORD_RUN),POWER_DOC=doc/power_table.rst)

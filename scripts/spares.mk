@@ -1,7 +1,5 @@
 # Spare cell report of both levels
 
-COMMA := ,
-
 SPARE_PART_SETTINGS := flow/cdec_part/setup.tcl
 SPARE_TOP_SETTINGS := flow/bingata_cdec/setup.tcl
 SPARE_REPORT = python3 scripts/spare_report.py --lef $(CHECK_LEFS)
@@ -14,7 +12,7 @@ spare-report: spare-report-part spare-report-top
 spare-report-part:
 	@echo "== spare cells of the partition"
 	@$(SPARE_REPORT) --def $(CHECK_PART)/$(CHECK_STAGE).def --spares $(CHECK_PART)/reports/spares.rpt \
-	  --settings $(SPARE_PART_SETTINGS) --patch $(PATCH_PART_LIST) --out $(CHECKS)/spares_cdec_part.rst
+	  --settings $(SPARE_PART_SETTINGS) --out $(CHECKS)/spares_cdec_part.rst
 
 # The partition stands in the top's DEF as a block, so only the top's own registers are measured
 spare-report-top:
@@ -37,14 +35,9 @@ spare-report-test:
 	@$(call expect_failure,$(SPARE_TEST)/input_moved.log,^MISS g00: input spare_g00_nand2_1 B is on net rst_n,\
 	  $(SPARE_REPORT) --def $(SPARE_TEST)/input_moved.def --spares $(CHECK_PART)/reports/spares.rpt \
 	  --settings $(SPARE_PART_SETTINGS) --out $(SPARE_TEST)/input_moved.rst)
-	@echo "== spare report with a used spare that the patch list does not name, which must fail"
-	@sed -f tests/cases/spare_report_unnamed_spare.sed $(PATCH_PART_LIST) > $(SPARE_TEST)/unnamed_spare.list
-	@$(call expect_failure,$(SPARE_TEST)/unnamed_spare.log,^MISS g15: spare_g15_oai21 is in use$(COMMA) but the patch list does not name it,\
-	  $(SPARE_REPORT) --def $(PATCH_PART)/final.def --spares $(PATCH_PART)/reports/spares.rpt \
-	  --settings $(SPARE_PART_SETTINGS) --patch $(SPARE_TEST)/unnamed_spare.list --out $(SPARE_TEST)/unnamed_spare.rst)
 	@echo "spare-report-test: every case failed as it must"
 
-# Layout pictures with the spare groups marked, and the patch's used spares apart, for the run records
+# Layout pictures with the spare groups marked, for the run records
 SPARE_PICTURE = python3 scripts/spare_picture.py
 
 .PHONY: spare-pictures
@@ -52,15 +45,6 @@ spare-pictures:
 	@echo "== layout pictures with the spare groups marked"
 	@mkdir -p $(CHECKS)
 	@$(SPARE_PICTURE) --gds $(CHECK_PART)/final.gds --spares $(CHECK_PART)/reports/spares.rpt \
-	  --patch $(PATCH_PART_LIST) --patch-def $(PATCH_PART)/final.def --out $(CHECKS)/spares_cdec_part.png
+	  --out $(CHECKS)/spares_cdec_part.png
 	@$(SPARE_PICTURE) --gds $(CHECK_TOP)/bingata_cdec.gds --spares $(CHECK_TOP)/reports/spares.rpt \
-	  --patch $(PATCH_PART_LIST) --patch-def $(PATCH_PART)/final.def --patch-cell cdec_part \
 	  --mark 3 --out $(CHECKS)/spares_bingata_cdec.png
-
-# Wires and vias of the partition's patch, for the run records
-.PHONY: patch-wires
-patch-wires:
-	@echo "== wires and vias of the partition's patch"
-	@mkdir -p $(CHECKS)
-	@python3 scripts/patch_wires.py --base $(BUILD)/cdec_part/final.def --patched $(PATCH_PART)/final.def \
-	  --run $(or $(RECORD_RUN),current) --out $(CHECKS)/patch_wires.rst

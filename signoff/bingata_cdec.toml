@@ -3,17 +3,10 @@
 include = ["signoff/bingata_cdec.limits.toml", "signoff/bingata_cdec_bumps.toml", "signoff/bingata_cdec_macro_power.toml"]
 design = "design.json"
 
-# Release 1.4 keeps release 1.3's top layout and takes the partition's
-# metal-only patch through its views and GDS
 [files]
-synth = "build/patch/bingata_cdec/synth.v"
-def = "build/patch/bingata_cdec/final.def"
-gds = "build/patch/bingata_cdec/bingata_cdec.gds"
-
-[frozen]
-start = "build/bingata_cdec/final.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-reason = "the top's layout is release 1.3's, and only the partition it places takes a metal-only patch"
+synth = "build/bingata_cdec/synth.v"
+def = "build/bingata_cdec/final.def"
+gds = "build/bingata_cdec/bingata_cdec.gds"
 
 # Modes
 [[mode]]
@@ -126,9 +119,9 @@ driver = "BUFx4_ASAP7_75t_R"
 # Hardened partition
 [[macro]]
 name = "cdec_part"
-lef = "build/patch/cdec_part/cdec_part.lef"
-gds = "build/patch/cdec_part/final.gds"
-lib = { slow = "build/patch/cdec_part/cdec_part_slow.lib", typical = "build/patch/cdec_part/cdec_part_typical.lib", fast = "build/patch/cdec_part/cdec_part_fast.lib" }
+lef = "build/cdec_part/cdec_part.lef"
+gds = "build/cdec_part/final.gds"
+lib = { slow = "build/cdec_part/cdec_part_slow.lib", typical = "build/cdec_part/cdec_part_typical.lib", fast = "build/cdec_part/cdec_part_fast.lib" }
 
 # Metadata SRAMs
 [[macro]]

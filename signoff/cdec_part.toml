@@ -3,17 +3,10 @@
 include = "signoff/cdec_part.limits.toml"
 design = "designs/cdec_part.json"
 
-# Release 1.4 is a metal-only patch on release 1.3's routed partition, so the
-# netlist is compared with the synthesis of the fixed RTL
 [files]
-synth = "build/patch/cdec_part/synth.v"
-def = "build/patch/cdec_part/final.def"
-gds = "build/patch/cdec_part/final.gds"
-
-[frozen]
-start = "build/cdec_part/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-reason = "the patch takes spare cells into use with new metal and vias only, on release 1.3's routed partition"
+synth = "build/cdec_part/synth.v"
+def = "build/cdec_part/final.def"
+gds = "build/cdec_part/final.gds"
 
 # Modes
 [[mode]]

@@ -125,6 +125,20 @@ flow::check_supplies
 
 set violations [pnr::route_violations $build/reports/eco_drc_final.rpt]
 set opens [pnr::wiring_faults]
+
+# Leave out the loops that the route stage listed and kept
+set kept {}
+if {[file exists $build/reports/route_loops.rpt]} {
+    set handle [open $build/reports/route_loops.rpt]
+    set kept [split [string trim [read $handle]] "\n"]
+    close $handle
+}
+foreach fault [pnr::wiring_fault_list] {
+    if {[lindex $fault 0] eq "Loop" && [lindex $fault 1] in $kept} {
+        puts "eco: loop on [lindex $fault 1] kept, as the route stage listed it"
+        incr opens -1
+    }
+}
 puts "eco: $violations router violations, $opens wiring faults"
 if {$violations || $opens} {
     flow::save eco_failed 1

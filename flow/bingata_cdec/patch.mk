@@ -54,3 +54,24 @@ $(PATCH_TOP)/final.png: $(PATCH_TOP)/final.def flow/bingata_cdec/image.tcl
 	@echo "== BINGATA_CDEC picture of the final layout"
 	@FLOW_BUILD=$(PATCH_TOP) FLOW_STAGE=final $(IMAGE) flow/bingata_cdec/image.tcl > $(PATCH_TOP)/logs/image_final.log 2>&1
 	@test -s $@
+
+# The top's layout against its release 1.3 start
+# The sign-off's frozen check stops when the start equals the final layout, which
+# it must at the top, so the DEFs are compared here byte for byte.
+FROZEN_TOP_START := $(BUILD)/bingata_cdec/final.def
+FROZEN_TOP_FINAL := $(PATCH_TOP)/final.def
+frozen_top = ( if cmp $(1) $(FROZEN_TOP_START); then \
+	  echo "PASS frozen-top: $(1) equals its start $(FROZEN_TOP_START)"; \
+	else echo "FAIL frozen-top: $(1) differs from its start $(FROZEN_TOP_START)"; exit 1; fi )
+
+.PHONY: frozen-top frozen-top-test
+
+frozen-top:
+	@echo "== top layout against its release 1.3 start"
+	@$(call frozen_top,$(FROZEN_TOP_FINAL))
+
+frozen-top-test:
+	@echo "== top layout with one spare moved by a site, which must fail"
+	@mkdir -p $(BASE_TEST)
+	@sed -f tests/cases/frozen_top_moved.sed $(FROZEN_TOP_FINAL) > $(BASE_TEST)/frozen_top_moved.def
+	@$(call expect_failure,$(BASE_TEST)/frozen_top_moved.log,^FAIL frozen-top,$(call frozen_top,$(BASE_TEST)/frozen_top_moved.def))

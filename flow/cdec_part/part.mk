@@ -4,9 +4,6 @@ PART := $(BUILD)/cdec_part
 PART_RTL := rtl/common/cdec_pkg.sv \
   $(filter-out rtl/common/cdec_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
   $(sort $(wildcard rtl/part/*.sv))
-# Release 1.3's base is built from its own RTL, which differs from the fixed
-# RTL only in part_clock, and a metal-only patch then takes the fix
-PART_BASE_RTL := $(patsubst rtl/part/part_clock.sv,eco/base/rtl/part/part_clock.sv,$(PART_RTL))
 PART_SDC := constraints/cdec_part/cdec_part.sdc
 PART_MACROS := fakeregfile_64x64 fakeregfile_128x64
 PART_SETUP := flow/lib/flow.tcl flow/lib/spares.tcl flow/cdec_part/setup.tcl flow/lib/asap7.mk tools/tools.mk tools/pnr_hooks.tcl
@@ -52,12 +49,12 @@ cdec_part-drop: $(PART)/reports/drop.rpt
 
 # Synthesis
 $(PART)/synth.stamp: FORCE
-	@$(call stamp,$(PART_BASE_RTL) $(PART_SDC) $(SYNTH_SCRIPT) tools/tools.mk flow/lib/asap7.mk)
+	@$(call stamp,$(PART_RTL) $(PART_SDC) $(SYNTH_SCRIPT) tools/tools.mk flow/lib/asap7.mk)
 
 $(PART)/synth.v: $(PART)/synth.stamp
 	@echo "== CDEC_PART synthesis"
 	@mkdir -p $(PART)/logs
-	@SYNTH_TOP=cdec_part SYNTH_OUT=$(PART) SYNTH_SDC=$(PART_SDC) SYNTH_RTL="$(PART_BASE_RTL)" \
+	@SYNTH_TOP=cdec_part SYNTH_OUT=$(PART) SYNTH_SDC=$(PART_SDC) SYNTH_RTL="$(PART_RTL)" \
 	  STD_LIBS="$(call asap7_cells,SS)" MACRO_LIBS="$(call macro_libs,$(PART_MACROS))" \
 	  $(SYNTH_RUN) 2>&1 | tee $(PART)/logs/synth.log | $(SYNTH_PROGRESS)
 	@test -s $@
@@ -129,11 +126,11 @@ cdec_part-check-test: $(PART)/placed.def
 	@grep -q '^FAILED: 1 checks failed' $(PART)/tests/pin_moved.log
 	@echo "PASS: the moved pin was caught"
 
-# Equivalence of the placed netlist with the base RTL, scan held off
-$(PART)/equiv/pass: $(PART)/placed.v $(PART_BASE_RTL) $(EQUIV_PREPARE)
+# Equivalence of the placed netlist with the RTL, scan held off
+$(PART)/equiv/pass: $(PART)/placed.v $(PART_RTL) $(EQUIV_PREPARE)
 	@echo "== CDEC_PART equivalence"
 	@rm -f $@
-	@$(EQUIV_PREPARE) cdec_part $(PART) "$(PART_BASE_RTL)" "$(call asap7_cells,SS) $(call macro_libs,$(PART_MACROS))"
+	@$(EQUIV_PREPARE) cdec_part $(PART) "$(PART_RTL)" "$(call asap7_cells,SS) $(call macro_libs,$(PART_MACROS))"
 	@cd $$(realpath $(PART)/equiv) && $(EQUIV_RUN) 2>&1 | tee run.log | tail -3
 	@touch $@
 
