@@ -101,7 +101,9 @@ Clocks
 
 The three clocks are asynchronous to each other, and every signal between them
 passes a synchronizer or a request and acknowledge handshake. You need no
-phase relation between them.
+phase relation between them. ``cfg_clk`` may stop between register accesses.
+The block needs it only for register accesses and for the register image
+fetch after ``rst_n``, and tile traffic runs without it.
 
 .. list-table::
    :header-rows: 1
@@ -246,7 +248,8 @@ Memory BIST tests all 27 SRAMs (3 at the top, 6 in each partition) in parallel
 at ``clk`` with March C-. A run takes 2,560 ``clk`` cycles for the 256-word
 SRAMs and is followed by a metadata invalidation. Start it with an Update-DR of
 the MBIST register with bit 0 set, only while ``STATUS.IDLE`` is 1 and no
-memory return is outstanding, and read its done and fail bits by Capture-DR.
+memory return is outstanding, send no tile request from that read until the
+run has ended, and read its done and fail bits by Capture-DR.
 The bits are given in the interface specification (JTAG TAP).
 
 Power

@@ -248,7 +248,8 @@ the beat transfers. The only exception is ``rst_n``. With ``tile_ret_ready``
 held high the block can return one beat per cycle.
 
 Each tile's quads come out in order 0 to 15. Quads of different tiles may
-interleave, and tiles may finish in any order. A clear tile, for example, can
+interleave, and tiles may finish in any order. The block only returns the tag
+with its tile, so requests in flight may carry the same tag. A clear tile, for example, can
 overtake a compressed tile requested before it.
 
 Memory requests and returns
@@ -385,16 +386,22 @@ Other addresses read 0 and ignore writes.
      - The reset sequence after ``rst_n`` is done
    * - [1]
      - ``IDLE``
-     - No tile is in flight
+     - No tile is in flight. A tile is in flight from the transfer of its
+       request to the transfer of its last beat. Reads 1 while ``rst_n`` is
+       low and during the reset sequence after it.
    * - [2]
      - ``INVALIDATING``
-     - An invalidation is in progress
+     - An invalidation is in progress: after an ``INVALIDATE`` or
+       ``HEADER_BASE`` write, during the tag sweep after ``rst_n``, and after a
+       BIST run. Reads 0 during the March test itself.
    * - [31:3]
      -
      - Read 0
 
 ``STATUS`` is sampled through synchronizers, so a read can show a change up to
-4 ``cfg_clk`` cycles late.
+4 ``cfg_clk`` cycles late. ``cfg_rst_n`` clears the synchronizers, so
+``READY`` and ``IDLE`` read 0 for about two ``cfg_clk`` cycles after its
+release.
 
 An invalidation is started by a write of 1 to ``INVALIDATE``, by any write to
 ``HEADER_BASE``, and by the end of a memory BIST run. The core stops new
@@ -420,7 +427,10 @@ resource.
      - It is returned twice, once with each tag. Each dispatch fetches its own
        payload, and the two lookups may share one header fetch.
    * - Misses to one header sector
-     - They share one miss-table entry and one header fetch.
+     - They share one miss-table entry and one header fetch. The fill writes
+       only the headers that the waiting requests named, so a request for
+       another tile of that sector that comes after the entry has closed
+       misses and fetches the sector again.
    * - Misses to one set from different header sectors
      - The fills are written one at a time, in any order. Each request is
        served from the header it waited for, even if a later fill evicts that
@@ -450,8 +460,9 @@ resource.
        partitions.
    * - Memory BIST started while tiles are in flight
      - Not allowed. Start a run only when ``STATUS.IDLE`` is 1 and no memory
-       return is outstanding. The BIST overwrites all SRAMs, and tiles in
-       flight would return wrong data.
+       return is outstanding, and send no tile request from that read until
+       the run has ended. The BIST overwrites all SRAMs, and tiles in flight
+       would return wrong data.
 
 Resets
 ======
@@ -545,8 +556,9 @@ progress. The other bits are ignored on update. A run tests all SRAMs of the
 top and of the four partitions in parallel at ``clk`` with March C-
 (w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, r0) on all-zero and all-one
 words. That is 10 operations per word, or 2,560 ``clk`` cycles for the
-256-word SRAMs. ``tile_req_ready`` is low from the start of the run until the
-invalidation that follows it is done.
+256-word SRAMs. ``tile_req_ready`` is low from the start of the run to its
+end. Lookups then wait for the invalidation that follows the run, as they do
+after an ``INVALIDATE`` write.
 
 Scan and test ports
 ===================

@@ -134,7 +134,9 @@ Fragment f of 1 or more is fragment 0 + delta_f (mod 256) in each channel.
 A raw payload has no fragment-count section. All pixels have 4 fragments,
 all widths are 8 and prediction is off. Pixel i's field is stream bits
 [128*i +: 128] and holds samples 0 to 3 unchanged, sample s at [32*s +: 32].
-A raw payload is exactly 16 sectors.
+A raw payload is 16 sectors, and its header gives length 15. The partition
+fetches length + 1 sectors for a raw tile as for a compressed one, and reads
+zeros for fields past them.
 
 All samples of a clear tile (and of a mode 3 tile) equal
 ``CLEAR_COLOR``\ [index]. A clear tile needs no memory access beyond its
@@ -172,8 +174,10 @@ Top
      - 2-way, 256-set header cache, indexed by tile_index[7:0] and tagged with
        tile_index[31:8]. Two ``fakeram_256x128`` hold the headers (one per
        way) and one ``fakeram_256x64`` holds both ways' tags, valid bits and
-       the replacement bit. A 16-entry miss table merges misses to one header
-       sector. A fill re-reads the tag word and writes it back, and fills to
+       the replacement bit. A fill takes the way that holds the tag, else an
+       invalid way, else the way that the replacement bit names, and then
+       points the bit at the other way. A 16-entry miss table merges misses
+       to one header sector. A fill re-reads the tag word and writes it back, and fills to
        one set are serialized. A returning header goes straight to the
        requests waiting for it.
    * - ``dispatch``
