@@ -22,6 +22,7 @@ include flow/cdec_part/patch.mk
 -include scripts/spares.mk
 -include scripts/base_layers.mk
 -include scripts/bist.mk
+-include scripts/tap_status.mk
 -include scripts/wake.mk
 -include scripts/power.mk
 -include scripts/handoff.mk
