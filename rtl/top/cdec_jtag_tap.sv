@@ -106,7 +106,9 @@ module cdec_jtag_tap (
   logic [3:0] instruction;
   logic [3:0] instruction_shift;
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  // Latch the instruction on the falling edge, as IEEE 1149.1 has it, so that
+  // it holds while TCK stops at 0 after Update-IR
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       instruction <= IDCODE;
     end else if (state == TEST_LOGIC_RESET) begin
@@ -149,10 +151,16 @@ module cdec_jtag_tap (
   end
 
   // BIST start request
-  always_ff @(posedge tck or negedge trst_n) begin
+  // Raise the request on the falling edge in Update-DR, so that the core sees
+  // it while TCK stops at 0. It stays high until the acknowledge has crossed.
+  logic start;
+
+  assign start = state == UPDATE_DR && instruction == MBIST && data_shift[0] && !ack_sync;
+
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       bist_request <= 1'b0;
-    end else if (state == UPDATE_DR && instruction == MBIST && data_shift[0] && !ack_sync) begin
+    end else if (start) begin
       bist_request <= 1'b1;
     end else if (ack_sync) begin
       bist_request <= 1'b0;
