@@ -45,20 +45,24 @@ module cdec_mbist (
   } state_t;
 
   // Start handshake with the test clock
+  // The request synchronizer has no reset, and rst_n takes its output as
+  // already acknowledged. The TAP drops its request only on TCK edges, so a
+  // request still held while TCK is stopped must not start a second run after
+  // the reset.
   logic request_sync;
   logic start_pending;
   logic begin_run;
 
   cdec_bit_sync u_request (
     .clk(free_clk),
-    .rst_n(rst_n_sync),
+    .rst_n(1'b1),
     .data_in(start_request),
     .data_out(request_sync)
   );
 
   always_ff @(posedge free_clk) begin
     if (!rst_n_sync) begin
-      start_ack <= 1'b0;
+      start_ack <= request_sync;
       start_pending <= 1'b0;
     end else begin
       if (request_sync && !start_ack) begin
