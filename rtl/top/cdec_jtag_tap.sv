@@ -46,6 +46,7 @@ module cdec_jtag_tap (
   logic       ack_sync;
   logic [6:0] status;
   logic [6:0] status_sync;
+  logic       start_wait;
 
   cdec_bit_sync u_ack (
     .clk(tck),
@@ -135,7 +136,7 @@ module cdec_jtag_tap (
       if (instruction == IDCODE) begin
         data_shift <= IDCODE_VALUE;
       end else if (instruction == MBIST) begin
-        data_shift <= {25'd0, status_sync};
+        data_shift <= {25'd0, status_sync[6:2] & {5{!start_wait}}, status_sync[1] && !start_wait, status_sync[0]};
       end else begin
         data_shift <= 32'd0;
       end
@@ -166,6 +167,12 @@ module cdec_jtag_tap (
       bist_request <= 1'b0;
     end
   end
+
+  // Hide done and the fail bits from the start until the handshake is over,
+  // so the capture after a start never shows the last run. The core raises
+  // its acknowledge only after it has cleared done, so the synchronized done
+  // holds the new value by the time the acknowledge has crossed back low.
+  assign start_wait = bist_request || ack_sync;
 
   // Test data out, on the falling edge
   always_ff @(negedge tck or negedge trst_n) begin

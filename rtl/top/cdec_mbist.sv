@@ -60,14 +60,19 @@ module cdec_mbist (
     .data_out(request_sync)
   );
 
+  // Acknowledge a start once it has cleared done and the fail bits, or at
+  // once while a run is in progress, which ignores it. The TAP hides done
+  // until the acknowledge has crossed, so it never shows the last run's done
+  // after a new start.
   always_ff @(posedge free_clk) begin
     if (!rst_n_sync) begin
       start_ack <= request_sync;
       start_pending <= 1'b0;
     end else begin
       if (request_sync && !start_ack) begin
-        start_ack <= 1'b1;
-        if (!running) begin
+        if (running) begin
+          start_ack <= 1'b1;
+        end else begin
           start_pending <= 1'b1;
         end
       end else if (!request_sync && start_ack) begin
