@@ -182,8 +182,13 @@ reason = "the register image is held while hold_request is high, and clk copies 
 # Memory BIST through the TAP
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_jtag_tap.bist_request", "u_mbist.start_ack", "u_mbist.running", "u_mbist.done", "u_mbist.top_fail", "u_mbist.part_fail"]
-reason = "start request and acknowledge between tck and clk, and BIST status levels that change once a run and are read at Capture-DR"
+from = ["u_jtag_tap.bist_request", "u_mbist.start_ack", "u_mbist.running", "u_mbist.done"]
+reason = "four-phase start request and acknowledge between tck and clk, and the running and done levels, each from one flop into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.top_fail", "u_mbist.part_fail"]
+reason = "the fail bits change only at the clk edges that set or clear done, and tck takes them once, at the first edge that sees the synchronized done, and shows done two edges later"
 
 # Reserved request bits
 [[allow]]

@@ -134,9 +134,10 @@ set_false_path -hold -from [get_ports cfg_rst_n]
 # timed by the input delay above and need no exception.
 
 # Clock crossings
-# Every crossing passes a synchronizer or a request and acknowledge handshake, so hold is not
-# checked. A core cycle bounds each path, so that a bus is stable before its synchronized
-# request is seen on the other side.
+# Every crossing passes a synchronizer or a request and acknowledge handshake, or is held data
+# that a synchronized bit qualifies (the BIST fail bits by done), so hold is not checked. A core
+# cycle bounds each path, so that a bus is stable before its synchronized request or qualifier
+# is seen on the other side.
 foreach {from to} {cfg_clk clk clk cfg_clk tck clk clk tck} {
     set_max_delay $clk_period -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
     set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]

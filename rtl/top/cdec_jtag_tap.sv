@@ -44,9 +44,9 @@ module cdec_jtag_tap (
   // hold while trst_n is low is ignored, because their readers are held in
   // reset, and the first stage is already low when the second one is released.
   logic       ack_sync;
-  logic [6:0] status;
+  logic       running_sync;
+  logic       done_sync;
   logic [6:0] status_sync;
-  logic       start_wait;
 
   cdec_bit_sync u_ack (
     .clk(tck),
@@ -55,16 +55,19 @@ module cdec_jtag_tap (
     .data_out(ack_sync)
   );
 
-  assign status = {bist_part_fail, bist_top_fail, bist_done, bist_running};
+  cdec_bit_sync u_running (
+    .clk(tck),
+    .rst_n(trst_n),
+    .data_in(bist_running),
+    .data_out(running_sync)
+  );
 
-  for (genvar b = 0; b < 7; b++) begin : g_status
-    cdec_bit_sync u_status (
-      .clk(tck),
-      .rst_n(trst_n),
-      .data_in(status[b]),
-      .data_out(status_sync[b])
-    );
-  end
+  cdec_bit_sync u_done (
+    .clk(tck),
+    .rst_n(trst_n),
+    .data_in(bist_done),
+    .data_out(done_sync)
+  );
 
   // State machine
   tap_state_t state;
@@ -136,7 +139,7 @@ module cdec_jtag_tap (
       if (instruction == IDCODE) begin
         data_shift <= IDCODE_VALUE;
       end else if (instruction == MBIST) begin
-        data_shift <= {25'd0, status_sync[6:2] & {5{!start_wait}}, status_sync[1] && !start_wait, status_sync[0]};
+        data_shift <= {25'd0, status_sync};
       end else begin
         data_shift <= 32'd0;
       end
@@ -155,6 +158,7 @@ module cdec_jtag_tap (
   // Raise the request on the falling edge in Update-DR, so that the core sees
   // it while TCK stops at 0. It stays high until the acknowledge has crossed.
   logic start;
+  logic start_wait;
 
   assign start = state == UPDATE_DR && instruction == MBIST && data_shift[0] && !ack_sync;
 
@@ -173,6 +177,35 @@ module cdec_jtag_tap (
   // its acknowledge only after it has cleared done, so the synchronized done
   // holds the new value by the time the acknowledge has crossed back low.
   assign start_wait = bist_request || ack_sync;
+
+  // Qualify the fail bits by done
+  // The core sets done and the fail bits at one clk edge and clears them at
+  // one edge, so the fail bits need no synchronizers of their own. They are
+  // taken at the first edge that sees done, and done reads 1 two edges later
+  // only if done_sync has stayed high. The sample lies well clear of any
+  // change of the fail bits, and they are steady for two edges before done
+  // reads 1.
+  logic       done_valid;
+  logic [2:0] done_history;
+  logic [4:0] fail_hold;
+
+  assign done_valid = done_sync && !start_wait;
+
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      done_history <= 3'd0;
+      fail_hold <= 5'd0;
+    end else begin
+      done_history <= {done_history[1:0] & {2{done_valid}}, done_valid};
+      if (!done_valid) begin
+        fail_hold <= 5'd0;
+      end else if (!done_history[0]) begin
+        fail_hold <= {bist_part_fail, bist_top_fail};
+      end
+    end
+  end
+
+  assign status_sync = {fail_hold, done_history[2] && done_valid, running_sync};
 
   // Test data out, on the falling edge
   always_ff @(negedge tck or negedge trst_n) begin
