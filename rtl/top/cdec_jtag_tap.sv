@@ -44,7 +44,8 @@ module cdec_jtag_tap (
   // hold while trst_n is low is ignored, because their readers are held in
   // reset, and the first stage is already low when the second one is released.
   logic       ack_sync;
-  logic [6:0] status;
+  logic       running_sync;
+  logic       done_sync;
   logic [6:0] status_sync;
 
   cdec_bit_sync u_ack (
@@ -54,16 +55,19 @@ module cdec_jtag_tap (
     .data_out(ack_sync)
   );
 
-  assign status = {bist_part_fail, bist_top_fail, bist_done, bist_running};
+  cdec_bit_sync u_running (
+    .clk(tck),
+    .rst_n(trst_n),
+    .data_in(bist_running),
+    .data_out(running_sync)
+  );
 
-  for (genvar b = 0; b < 7; b++) begin : g_status
-    cdec_bit_sync u_status (
-      .clk(tck),
-      .rst_n(trst_n),
-      .data_in(status[b]),
-      .data_out(status_sync[b])
-    );
-  end
+  cdec_bit_sync u_done (
+    .clk(tck),
+    .rst_n(trst_n),
+    .data_in(bist_done),
+    .data_out(done_sync)
+  );
 
   // State machine
   tap_state_t state;
@@ -106,7 +110,9 @@ module cdec_jtag_tap (
   logic [3:0] instruction;
   logic [3:0] instruction_shift;
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  // Latch the instruction on the falling edge, as IEEE 1149.1 has it, so that
+  // it holds while TCK stops at 0 after Update-IR
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       instruction <= IDCODE;
     end else if (state == TEST_LOGIC_RESET) begin
@@ -149,15 +155,57 @@ module cdec_jtag_tap (
   end
 
   // BIST start request
-  always_ff @(posedge tck or negedge trst_n) begin
+  // Raise the request on the falling edge in Update-DR, so that the core sees
+  // it while TCK stops at 0. It stays high until the acknowledge has crossed.
+  logic start;
+  logic start_wait;
+
+  assign start = state == UPDATE_DR && instruction == MBIST && data_shift[0] && !ack_sync;
+
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       bist_request <= 1'b0;
-    end else if (state == UPDATE_DR && instruction == MBIST && data_shift[0] && !ack_sync) begin
+    end else if (start) begin
       bist_request <= 1'b1;
     end else if (ack_sync) begin
       bist_request <= 1'b0;
     end
   end
+
+  // Hide done and the fail bits from the start until the handshake is over,
+  // so the capture after a start never shows the last run. The core raises
+  // its acknowledge only after it has cleared done, so the synchronized done
+  // holds the new value by the time the acknowledge has crossed back low.
+  assign start_wait = bist_request || ack_sync;
+
+  // Qualify the fail bits by done
+  // The core sets done and the fail bits at one clk edge and clears them at
+  // one edge, so the fail bits need no synchronizers of their own. They are
+  // taken at the first edge that sees done, and done reads 1 two edges later
+  // only if done_sync has stayed high. The sample lies well clear of any
+  // change of the fail bits, and they are steady for two edges before done
+  // reads 1.
+  logic       done_valid;
+  logic [2:0] done_history;
+  logic [4:0] fail_hold;
+
+  assign done_valid = done_sync && !start_wait;
+
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      done_history <= 3'd0;
+      fail_hold <= 5'd0;
+    end else begin
+      done_history <= {done_history[1:0] & {2{done_valid}}, done_valid};
+      if (!done_valid) begin
+        fail_hold <= 5'd0;
+      end else if (!done_history[0]) begin
+        fail_hold <= {bist_part_fail, bist_top_fail};
+      end
+    end
+  end
+
+  assign status_sync = {fail_hold, done_history[2] && done_valid, running_sync};
 
   // Test data out, on the falling edge
   always_ff @(negedge tck or negedge trst_n) begin
