@@ -42,7 +42,8 @@
       "+test=idle_wake",
       "+test=mbist_tap +sram_fault=u_meta_cache.u_way1,u_part2. +sram_fault_bit=5 +sram_fault_ns=15000",
       "+test=one_partition",
-      "+test=idle_power"
+      "+test=idle_power",
+      "+test=late_fill"
     ],
     "timescale": "1ns/1ps"
   },
