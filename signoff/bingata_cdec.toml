@@ -176,8 +176,8 @@ reason = "four-phase request and acknowledge between cfg_clk and clk, and status
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cfg_regs.part_enable_register", "u_cfg_regs.header_base_register", "u_cfg_regs.clear_color_register", "u_cfg_regs.hold_invalidate"]
-reason = "the register image is held while hold_request is high, and clk copies it only once the synchronized request arrives"
+from = ["u_cfg_regs.part_enable_register", "u_cfg_regs.header_base_register", "u_cfg_regs.clear_color_register", "u_cfg_regs.hold_address", "u_cfg_regs.hold_invalidate"]
+reason = "the registers, the written address and the invalidate flag are held while hold_request is high, and clk takes them only in the two cycles after the synchronized request arrives"
 
 # Memory BIST through the TAP
 [[crossing]]

@@ -60,6 +60,7 @@ module cdec_cfg_regs (
   logic core_alive;
   logic hold_request;
   logic hold_invalidate;
+  logic [4:0] hold_address;
   logic hold_ack;
   logic hold_ack_cfg;
   logic hold_request_core;
@@ -232,6 +233,12 @@ module cdec_cfg_regs (
     end
   end
 
+  always_ff @(posedge cfg_clk) begin
+    if (port_write) begin
+      hold_address <= address[4:0];
+    end
+  end
+
   assign acknowledge = read || (port_write && !(known && core_alive))
                        || (port_state == PORT_WAIT_CORE && (hold_ack_cfg || !core_alive));
 
@@ -251,18 +258,43 @@ module cdec_cfg_regs (
     end
   end
 
-  // Core side: copy the whole image while the register side holds it
+  // Core side: copy the written register, or the whole image after rst_n
   typedef enum logic [1:0] {
     CORE_IDLE,
+    CORE_LOAD,
     CORE_WAIT_SWEEP,
     CORE_ACKED
   } core_state_t;
 
   core_state_t core_state;
-  logic        copy;
+  logic        take;
+  logic        load;
+  logic [4:0]  load_address;
+  logic        load_invalidate;
+  logic        load_control;
+  logic        load_base;
+  logic [15:0] load_color;
 
-  assign copy = core_state == CORE_IDLE && hold_request_core;
-  assign sweep_start = copy && hold_invalidate;
+  assign take = core_state == CORE_IDLE && hold_request_core;
+  assign load = core_state == CORE_LOAD && hold_request_core;
+  assign sweep_start = load && load_invalidate;
+
+  // Take the address into core flops, so that the copy enables are timed on clk and gate its clock
+  always_ff @(posedge clk) begin
+    if (take) begin
+      load_address <= hold_address;
+      load_invalidate <= hold_invalidate;
+    end
+  end
+
+  assign load_control = load && (image_need || load_address == CONTROL[4:0]);
+  assign load_base = load && (image_need || load_address == HEADER_BASE[4:0]);
+
+  always_comb begin
+    for (int index = 0; index < 16; index++) begin
+      load_color[index] = load && (image_need || load_address == {1'b1, 4'(index)});
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
@@ -274,15 +306,18 @@ module cdec_cfg_regs (
     end else begin
       case (core_state)
         CORE_IDLE: begin
-          if (copy) begin
-            image_need <= 1'b0;
-            part_enable <= part_enable_register;
-            if (hold_invalidate) begin
-              core_state <= CORE_WAIT_SWEEP;
-            end else begin
-              core_state <= CORE_ACKED;
-              hold_ack <= 1'b1;
-            end
+          if (take) begin
+            core_state <= CORE_LOAD;
+          end
+        end
+        CORE_LOAD: begin
+          if (!hold_request_core) begin
+            core_state <= CORE_IDLE;
+          end else if (load_invalidate) begin
+            core_state <= CORE_WAIT_SWEEP;
+          end else begin
+            core_state <= CORE_ACKED;
+            hold_ack <= 1'b1;
           end
         end
         CORE_WAIT_SWEEP: begin
@@ -297,10 +332,13 @@ module cdec_cfg_regs (
             hold_ack <= 1'b0;
           end
         end
-        default: begin
-          core_state <= CORE_IDLE;
-        end
       endcase
+      if (load) begin
+        image_need <= 1'b0;
+      end
+      if (load_control) begin
+        part_enable <= part_enable_register;
+      end
       if (!image_need && !sweeping) begin
         sequence_done <= 1'b1;
       end
@@ -308,9 +346,13 @@ module cdec_cfg_regs (
   end
 
   always_ff @(posedge clk) begin
-    if (copy) begin
+    if (load_base) begin
       header_base <= header_base_register;
-      clear_color <= clear_color_register;
+    end
+    for (int index = 0; index < 16; index++) begin
+      if (load_color[index]) begin
+        clear_color[index] <= clear_color_register[index];
+      end
     end
   end
 
