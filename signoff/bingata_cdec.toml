@@ -172,7 +172,7 @@ reason = "each pin reaches only its domain's reset synchronizer"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_regs.hold_request", "u_cfg_regs.hold_ack", "u_cfg_regs.sequence_done", "u_cfg_regs.image_need", "u_cfg_regs.idle_status", "u_cfg_regs.sweeping_status", "u_core_reset.stage2"]
-reason = "four-phase request and acknowledge between cfg_clk and clk, and status levels, each from one flop into a two-flop synchronizer"
+reason = "four-phase request and acknowledge between cfg_clk and clk, and status levels, each from one flop into a two-flop synchronizer that neither side's reset clears"
 
 [[crossing]]
 scheme = "qualified"

@@ -70,30 +70,32 @@ module cdec_cfg_regs (
   logic idle_cfg;
   logic sweeping_cfg;
 
+  // The bit synchronizers have no reset, so that each side reads the other's
+  // true state in the first cycle after its own reset ends.
   cdec_bit_sync u_core_alive (
     .clk(cfg_clk),
-    .rst_n(cfg_rst_n_sync),
+    .rst_n(1'b1),
     .data_in(rst_n_sync),
     .data_out(core_alive)
   );
 
   cdec_bit_sync u_hold_ack (
     .clk(cfg_clk),
-    .rst_n(cfg_rst_n_sync),
+    .rst_n(1'b1),
     .data_in(hold_ack),
     .data_out(hold_ack_cfg)
   );
 
   cdec_bit_sync u_image_need (
     .clk(cfg_clk),
-    .rst_n(cfg_rst_n_sync),
+    .rst_n(1'b1),
     .data_in(image_need),
     .data_out(image_need_cfg)
   );
 
   cdec_bit_sync u_ready (
     .clk(cfg_clk),
-    .rst_n(cfg_rst_n_sync),
+    .rst_n(1'b1),
     .data_in(sequence_done),
     .data_out(ready_cfg)
   );
@@ -116,21 +118,21 @@ module cdec_cfg_regs (
 
   cdec_bit_sync u_idle (
     .clk(cfg_clk),
-    .rst_n(cfg_rst_n_sync),
+    .rst_n(1'b1),
     .data_in(idle_status),
     .data_out(idle_cfg)
   );
 
   cdec_bit_sync u_sweeping (
     .clk(cfg_clk),
-    .rst_n(cfg_rst_n_sync),
+    .rst_n(1'b1),
     .data_in(sweeping_status),
     .data_out(sweeping_cfg)
   );
 
   cdec_bit_sync u_hold_request (
     .clk(clk),
-    .rst_n(rst_n_sync),
+    .rst_n(1'b1),
     .data_in(hold_request),
     .data_out(hold_request_core)
   );
