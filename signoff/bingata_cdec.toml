@@ -171,8 +171,13 @@ reason = "each pin reaches only its domain's reset synchronizer"
 # Register port handshake and status
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_regs.hold_request", "u_cfg_regs.hold_ack", "u_cfg_regs.sequence_done", "u_cfg_regs.image_need", "u_cfg_regs.idle_status", "u_cfg_regs.sweeping_status", "u_core_reset.stage2"]
+from = ["u_cfg_regs.hold_request", "u_cfg_regs.hold_ack", "u_cfg_regs.sequence_done", "u_cfg_regs.image_need", "u_cfg_regs.idle_status", "u_cfg_regs.sweeping_status"]
 reason = "four-phase request and acknowledge between cfg_clk and clk, and status levels, each from one flop into a two-flop synchronizer that neither side's reset clears"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage2"]
+reason = "the core's synchronized reset reaches cfg_clk only at the register port's reset synchronizer u_cfg_regs.u_core_alive, which clears at once and releases on cfg_clk"
 
 [[crossing]]
 scheme = "qualified"

@@ -13,7 +13,10 @@ module cdec_cfg_regs (
 
   // Core copies
   input  logic              clk,
+  // Clears the core-reset synchronizer on cfg_clk asynchronously and the core side synchronously
+  /* verilator lint_off SYNCASYNCNET */
   input  logic              rst_n_sync,
+  /* verilator lint_on SYNCASYNCNET */
   output logic [3:0]        part_enable,
   output logic [31:0]       header_base,
   output logic [15:0][31:0] clear_color,
@@ -70,15 +73,18 @@ module cdec_cfg_regs (
   logic idle_cfg;
   logic sweeping_cfg;
 
-  // The bit synchronizers have no reset, so that each side reads the other's
-  // true state in the first cycle after its own reset ends.
-  cdec_bit_sync u_core_alive (
+  // Follow the core's reset with a reset synchronizer
+  // It clears at once when the core's reset asserts, however short the
+  // pulse, so no request is raised into a core that is already in reset.
+  // This side's own reset does not touch it.
+  cdec_reset_sync u_core_alive (
     .clk(cfg_clk),
-    .rst_n(1'b1),
-    .data_in(rst_n_sync),
-    .data_out(core_alive)
+    .rst_n(rst_n_sync),
+    .sync_rst_n(core_alive)
   );
 
+  // The bit synchronizers have no reset, so that each side reads the other's
+  // true state in the first cycle after its own reset ends.
   cdec_bit_sync u_hold_ack (
     .clk(cfg_clk),
     .rst_n(1'b1),
@@ -145,6 +151,7 @@ module cdec_cfg_regs (
   logic              port_write;
   logic              known;
   logic              invalidate;
+  logic              image_start;
   logic [31:0]       read_data;
 
   assign port_write = port_state == PORT_IDLE && request && !cfg_ack && write && !hold_ack_cfg;
@@ -183,44 +190,37 @@ module cdec_cfg_regs (
   end
 
   // Port handshake
-  // A write that the core must apply holds the register image stable until
-  // the core acknowledges. While the core is in reset the write is
-  // acknowledged at once, because the core fetches the image after reset.
+  // A known write holds the register file and its address until the core
+  // acknowledges. A request that the core's reset drops completes the write
+  // at once, because the core fetches the whole image after its reset.
   logic acknowledge;
   logic read;
 
   assign read = port_state == PORT_IDLE && request && !cfg_ack && !write;
+  assign image_start = port_state == PORT_IDLE && image_need_cfg && core_alive && !hold_ack_cfg && !request;
 
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n_sync) begin
       port_state <= PORT_IDLE;
-      hold_request <= 1'b0;
-      hold_invalidate <= 1'b0;
     end else begin
       case (port_state)
         PORT_IDLE: begin
-          if (port_write && known && core_alive) begin
+          if (port_write && known) begin
             port_state <= PORT_WAIT_CORE;
-            hold_request <= 1'b1;
-            hold_invalidate <= invalidate;
           end else if (read || port_write) begin
             port_state <= PORT_WAIT_RELEASE;
-          end else if (image_need_cfg && core_alive && !hold_ack_cfg && !request) begin
+          end else if (image_start) begin
             port_state <= PORT_WAIT_IMAGE;
-            hold_request <= 1'b1;
-            hold_invalidate <= 1'b0;
           end
         end
         PORT_WAIT_CORE: begin
-          if (hold_ack_cfg || !core_alive) begin
+          if (hold_ack_cfg || !hold_request) begin
             port_state <= PORT_WAIT_RELEASE;
-            hold_request <= 1'b0;
           end
         end
         PORT_WAIT_IMAGE: begin
-          if (hold_ack_cfg || !core_alive) begin
+          if (hold_ack_cfg || !hold_request) begin
             port_state <= PORT_IDLE;
-            hold_request <= 1'b0;
           end
         end
         PORT_WAIT_RELEASE: begin
@@ -235,14 +235,28 @@ module cdec_cfg_regs (
     end
   end
 
+  // Drop the request while either side is in reset
   always_ff @(posedge cfg_clk) begin
-    if (port_write) begin
-      hold_address <= address[4:0];
+    if (!cfg_rst_n_sync || !core_alive) begin
+      hold_request <= 1'b0;
+    end else if ((port_write && known) || image_start) begin
+      hold_request <= 1'b1;
+    end else if (hold_ack_cfg) begin
+      hold_request <= 1'b0;
     end
   end
 
-  assign acknowledge = read || (port_write && !(known && core_alive))
-                       || (port_state == PORT_WAIT_CORE && (hold_ack_cfg || !core_alive));
+  always_ff @(posedge cfg_clk) begin
+    if (port_write) begin
+      hold_address <= address[4:0];
+      hold_invalidate <= invalidate;
+    end else if (image_start) begin
+      hold_invalidate <= 1'b0;
+    end
+  end
+
+  assign acknowledge = read || (port_write && !known)
+                       || (port_state == PORT_WAIT_CORE && (hold_ack_cfg || !hold_request));
 
   always_ff @(posedge cfg_clk or negedge cfg_rst_n_sync) begin
     if (!cfg_rst_n_sync) begin
@@ -300,7 +314,9 @@ module cdec_cfg_regs (
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
-      core_state <= CORE_IDLE;
+      // Leave reset waiting for the request to fall, so that a request
+      // raised before the reset is never taken
+      core_state <= CORE_ACKED;
       hold_ack <= 1'b0;
       image_need <= 1'b1;
       part_enable <= 4'hF;
