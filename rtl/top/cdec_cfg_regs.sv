@@ -158,11 +158,17 @@ module cdec_cfg_regs (
   assign known = address == CONTROL || address == HEADER_BASE || address[5:4] == 2'b01;
   assign invalidate = (address == CONTROL && write_data[0]) || address == HEADER_BASE;
 
+  // Clear the registers one edge after the request falls
+  // cfg_rst_n drops a request in flight at its first edge and clears the
+  // registers at the next, so a copy that the core is still taking sees them
+  // unchanged.
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n_sync) begin
-      part_enable_register <= 4'hF;
-      header_base_register <= 32'd0;
-      clear_color_register <= '0;
+      if (!hold_request) begin
+        part_enable_register <= 4'hF;
+        header_base_register <= 32'd0;
+        clear_color_register <= '0;
+      end
     end else if (port_write) begin
       if (address == CONTROL) begin
         part_enable_register <= write_data[7:4];
@@ -339,7 +345,9 @@ module cdec_cfg_regs (
           end
         end
         CORE_WAIT_SWEEP: begin
-          if (!sweeping) begin
+          if (!hold_request_core) begin
+            core_state <= CORE_IDLE;
+          end else if (!sweeping) begin
             core_state <= CORE_ACKED;
             hold_ack <= 1'b1;
           end
