@@ -164,13 +164,18 @@ reason = "each pin reaches only its domain's reset synchronizer"
 # Register port handshake and status
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_regs.hold_request", "u_cfg_regs.hold_ack", "u_cfg_regs.sequence_done", "u_cfg_regs.image_need", "u_cfg_regs.idle_status", "u_cfg_regs.sweeping_status", "u_core_reset.stage2"]
-reason = "four-phase request and acknowledge between cfg_clk and clk, and status levels, each from one flop into a two-flop synchronizer"
+from = ["u_cfg_regs.hold_request", "u_cfg_regs.hold_ack", "u_cfg_regs.sequence_done", "u_cfg_regs.image_need", "u_cfg_regs.idle_status", "u_cfg_regs.sweeping_status"]
+reason = "four-phase request and acknowledge between cfg_clk and clk, and status levels, each from one flop into a two-flop synchronizer that neither side's reset clears"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage2"]
+reason = "the core's synchronized reset reaches cfg_clk only at the register port's reset synchronizer u_cfg_regs.u_core_alive, which clears at once and releases on cfg_clk"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cfg_regs.part_enable_register", "u_cfg_regs.header_base_register", "u_cfg_regs.clear_color_register", "u_cfg_regs.hold_invalidate"]
-reason = "the register image is held while hold_request is high, and clk copies it only once the synchronized request arrives"
+from = ["u_cfg_regs.part_enable_register", "u_cfg_regs.header_base_register", "u_cfg_regs.clear_color_register", "u_cfg_regs.hold_address", "u_cfg_regs.hold_invalidate"]
+reason = "the registers, the written address and the invalidate flag are held while hold_request is high, and clk takes them only in the two cycles after the synchronized request arrives"
 
 # Memory BIST through the TAP
 [[crossing]]

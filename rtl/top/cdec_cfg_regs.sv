@@ -13,7 +13,10 @@ module cdec_cfg_regs (
 
   // Core copies
   input  logic              clk,
+  // Clears the core-reset synchronizer on cfg_clk asynchronously and the core side synchronously
+  /* verilator lint_off SYNCASYNCNET */
   input  logic              rst_n_sync,
+  /* verilator lint_on SYNCASYNCNET */
   output logic [3:0]        part_enable,
   output logic [31:0]       header_base,
   output logic [15:0][31:0] clear_color,
@@ -60,6 +63,7 @@ module cdec_cfg_regs (
   logic core_alive;
   logic hold_request;
   logic hold_invalidate;
+  logic [4:0] hold_address;
   logic hold_ack;
   logic hold_ack_cfg;
   logic hold_request_core;
@@ -69,30 +73,35 @@ module cdec_cfg_regs (
   logic idle_cfg;
   logic sweeping_cfg;
 
-  cdec_bit_sync u_core_alive (
+  // Follow the core's reset with a reset synchronizer
+  // It clears at once when the core's reset asserts, however short the
+  // pulse, so no request is raised into a core that is already in reset.
+  // This side's own reset does not touch it.
+  cdec_reset_sync u_core_alive (
     .clk(cfg_clk),
-    .rst_n(cfg_rst_n_sync),
-    .data_in(rst_n_sync),
-    .data_out(core_alive)
+    .rst_n(rst_n_sync),
+    .sync_rst_n(core_alive)
   );
 
+  // The bit synchronizers have no reset, so that each side reads the other's
+  // true state in the first cycle after its own reset ends.
   cdec_bit_sync u_hold_ack (
     .clk(cfg_clk),
-    .rst_n(cfg_rst_n_sync),
+    .rst_n(1'b1),
     .data_in(hold_ack),
     .data_out(hold_ack_cfg)
   );
 
   cdec_bit_sync u_image_need (
     .clk(cfg_clk),
-    .rst_n(cfg_rst_n_sync),
+    .rst_n(1'b1),
     .data_in(image_need),
     .data_out(image_need_cfg)
   );
 
   cdec_bit_sync u_ready (
     .clk(cfg_clk),
-    .rst_n(cfg_rst_n_sync),
+    .rst_n(1'b1),
     .data_in(sequence_done),
     .data_out(ready_cfg)
   );
@@ -115,21 +124,21 @@ module cdec_cfg_regs (
 
   cdec_bit_sync u_idle (
     .clk(cfg_clk),
-    .rst_n(cfg_rst_n_sync),
+    .rst_n(1'b1),
     .data_in(idle_status),
     .data_out(idle_cfg)
   );
 
   cdec_bit_sync u_sweeping (
     .clk(cfg_clk),
-    .rst_n(cfg_rst_n_sync),
+    .rst_n(1'b1),
     .data_in(sweeping_status),
     .data_out(sweeping_cfg)
   );
 
   cdec_bit_sync u_hold_request (
     .clk(clk),
-    .rst_n(rst_n_sync),
+    .rst_n(1'b1),
     .data_in(hold_request),
     .data_out(hold_request_core)
   );
@@ -142,17 +151,24 @@ module cdec_cfg_regs (
   logic              port_write;
   logic              known;
   logic              invalidate;
+  logic              image_start;
   logic [31:0]       read_data;
 
   assign port_write = port_state == PORT_IDLE && request && !cfg_ack && write && !hold_ack_cfg;
   assign known = address == CONTROL || address == HEADER_BASE || address[5:4] == 2'b01;
   assign invalidate = (address == CONTROL && write_data[0]) || address == HEADER_BASE;
 
+  // Clear the registers one edge after the request falls
+  // cfg_rst_n drops a request in flight at its first edge and clears the
+  // registers at the next, so a copy that the core is still taking sees them
+  // unchanged.
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n_sync) begin
-      part_enable_register <= 4'hF;
-      header_base_register <= 32'd0;
-      clear_color_register <= '0;
+      if (!hold_request) begin
+        part_enable_register <= 4'hF;
+        header_base_register <= 32'd0;
+        clear_color_register <= '0;
+      end
     end else if (port_write) begin
       if (address == CONTROL) begin
         part_enable_register <= write_data[7:4];
@@ -180,44 +196,37 @@ module cdec_cfg_regs (
   end
 
   // Port handshake
-  // A write that the core must apply holds the register image stable until
-  // the core acknowledges. While the core is in reset the write is
-  // acknowledged at once, because the core fetches the image after reset.
+  // A known write holds the register file and its address until the core
+  // acknowledges. A request that the core's reset drops completes the write
+  // at once, because the core fetches the whole image after its reset.
   logic acknowledge;
   logic read;
 
   assign read = port_state == PORT_IDLE && request && !cfg_ack && !write;
+  assign image_start = port_state == PORT_IDLE && image_need_cfg && core_alive && !hold_ack_cfg && !request;
 
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n_sync) begin
       port_state <= PORT_IDLE;
-      hold_request <= 1'b0;
-      hold_invalidate <= 1'b0;
     end else begin
       case (port_state)
         PORT_IDLE: begin
-          if (port_write && known && core_alive) begin
+          if (port_write && known) begin
             port_state <= PORT_WAIT_CORE;
-            hold_request <= 1'b1;
-            hold_invalidate <= invalidate;
           end else if (read || port_write) begin
             port_state <= PORT_WAIT_RELEASE;
-          end else if (image_need_cfg && core_alive && !hold_ack_cfg && !request) begin
+          end else if (image_start) begin
             port_state <= PORT_WAIT_IMAGE;
-            hold_request <= 1'b1;
-            hold_invalidate <= 1'b0;
           end
         end
         PORT_WAIT_CORE: begin
-          if (hold_ack_cfg || !core_alive) begin
+          if (hold_ack_cfg || !hold_request) begin
             port_state <= PORT_WAIT_RELEASE;
-            hold_request <= 1'b0;
           end
         end
         PORT_WAIT_IMAGE: begin
-          if (hold_ack_cfg || !core_alive) begin
+          if (hold_ack_cfg || !hold_request) begin
             port_state <= PORT_IDLE;
-            hold_request <= 1'b0;
           end
         end
         PORT_WAIT_RELEASE: begin
@@ -232,8 +241,28 @@ module cdec_cfg_regs (
     end
   end
 
-  assign acknowledge = read || (port_write && !(known && core_alive))
-                       || (port_state == PORT_WAIT_CORE && (hold_ack_cfg || !core_alive));
+  // Drop the request while either side is in reset
+  always_ff @(posedge cfg_clk) begin
+    if (!cfg_rst_n_sync || !core_alive) begin
+      hold_request <= 1'b0;
+    end else if ((port_write && known) || image_start) begin
+      hold_request <= 1'b1;
+    end else if (hold_ack_cfg) begin
+      hold_request <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    if (port_write) begin
+      hold_address <= address[4:0];
+      hold_invalidate <= invalidate;
+    end else if (image_start) begin
+      hold_invalidate <= 1'b0;
+    end
+  end
+
+  assign acknowledge = read || (port_write && !known)
+                       || (port_state == PORT_WAIT_CORE && (hold_ack_cfg || !hold_request));
 
   always_ff @(posedge cfg_clk or negedge cfg_rst_n_sync) begin
     if (!cfg_rst_n_sync) begin
@@ -251,22 +280,49 @@ module cdec_cfg_regs (
     end
   end
 
-  // Core side: copy the whole image while the register side holds it
+  // Core side: copy the written register, or the whole image after rst_n
   typedef enum logic [1:0] {
     CORE_IDLE,
+    CORE_LOAD,
     CORE_WAIT_SWEEP,
     CORE_ACKED
   } core_state_t;
 
   core_state_t core_state;
-  logic        copy;
+  logic        take;
+  logic        load;
+  logic [4:0]  load_address;
+  logic        load_invalidate;
+  logic        load_control;
+  logic        load_base;
+  logic [15:0] load_color;
 
-  assign copy = core_state == CORE_IDLE && hold_request_core;
-  assign sweep_start = copy && hold_invalidate;
+  assign take = core_state == CORE_IDLE && hold_request_core;
+  assign load = core_state == CORE_LOAD && hold_request_core;
+  assign sweep_start = load && load_invalidate;
+
+  // Take the address into core flops, so that the copy enables are timed on clk and gate its clock
+  always_ff @(posedge clk) begin
+    if (take) begin
+      load_address <= hold_address;
+      load_invalidate <= hold_invalidate;
+    end
+  end
+
+  assign load_control = load && (image_need || load_address == CONTROL[4:0]);
+  assign load_base = load && (image_need || load_address == HEADER_BASE[4:0]);
+
+  always_comb begin
+    for (int index = 0; index < 16; index++) begin
+      load_color[index] = load && (image_need || load_address == {1'b1, 4'(index)});
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
-      core_state <= CORE_IDLE;
+      // Leave reset waiting for the request to fall, so that a request
+      // raised before the reset is never taken
+      core_state <= CORE_ACKED;
       hold_ack <= 1'b0;
       image_need <= 1'b1;
       part_enable <= 4'hF;
@@ -274,19 +330,24 @@ module cdec_cfg_regs (
     end else begin
       case (core_state)
         CORE_IDLE: begin
-          if (copy) begin
-            image_need <= 1'b0;
-            part_enable <= part_enable_register;
-            if (hold_invalidate) begin
-              core_state <= CORE_WAIT_SWEEP;
-            end else begin
-              core_state <= CORE_ACKED;
-              hold_ack <= 1'b1;
-            end
+          if (take) begin
+            core_state <= CORE_LOAD;
+          end
+        end
+        CORE_LOAD: begin
+          if (!hold_request_core) begin
+            core_state <= CORE_IDLE;
+          end else if (load_invalidate) begin
+            core_state <= CORE_WAIT_SWEEP;
+          end else begin
+            core_state <= CORE_ACKED;
+            hold_ack <= 1'b1;
           end
         end
         CORE_WAIT_SWEEP: begin
-          if (!sweeping) begin
+          if (!hold_request_core) begin
+            core_state <= CORE_IDLE;
+          end else if (!sweeping) begin
             core_state <= CORE_ACKED;
             hold_ack <= 1'b1;
           end
@@ -297,10 +358,13 @@ module cdec_cfg_regs (
             hold_ack <= 1'b0;
           end
         end
-        default: begin
-          core_state <= CORE_IDLE;
-        end
       endcase
+      if (load) begin
+        image_need <= 1'b0;
+      end
+      if (load_control) begin
+        part_enable <= part_enable_register;
+      end
       if (!image_need && !sweeping) begin
         sequence_done <= 1'b1;
       end
@@ -308,9 +372,13 @@ module cdec_cfg_regs (
   end
 
   always_ff @(posedge clk) begin
-    if (copy) begin
+    if (load_base) begin
       header_base <= header_base_register;
-      clear_color <= clear_color_register;
+    end
+    for (int index = 0; index < 16; index++) begin
+      if (load_color[index]) begin
+        clear_color[index] <= clear_color_register[index];
+      end
     end
   end
 
