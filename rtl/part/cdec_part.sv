@@ -124,6 +124,7 @@ module cdec_part #(
   logic [31:0] request_address;
   logic [4:0]  request_slot;
   logic [31:0] sector_valid;
+  logic [5:0]  allocate_pointer;
   logic        descriptor_ready;
   logic        descriptor_raw;
   logic [3:0]  descriptor_length;
@@ -154,6 +155,7 @@ module cdec_part #(
     .fill_slot(fill_slot_q),
     .fill_half(fill_half_q),
     .sector_valid(sector_valid),
+    .allocate_pointer(allocate_pointer),
     .descriptor_ready(descriptor_ready),
     .descriptor_raw(descriptor_raw),
     .descriptor_length(descriptor_length),
@@ -319,6 +321,7 @@ module cdec_part #(
     .decode_field_width(decode_field_width),
     .decode_count(decode_count),
     .sector_valid(sector_valid),
+    .allocate_pointer(allocate_pointer),
     .slot_free(slot_free),
     .tile_start(tile_start),
     .tile_end(tile_end),

@@ -27,6 +27,7 @@ module part_fetch
   input  logic [4:0]    fill_slot,
   input  logic          fill_half,
   output logic [31:0]   sector_valid,
+  output logic [5:0]    allocate_pointer,
 
   // Descriptor to the contexts
   output logic          descriptor_ready,
@@ -64,7 +65,6 @@ module part_fetch
   logic [3:0]          sector;
 
   // Ring of sector slots
-  logic [5:0]             allocate_pointer;
   logic [5:0]             free_pointer;
   logic [CREDIT_BITS-1:0] credits;
   logic                   issue;

@@ -13,6 +13,7 @@ module part_parse (
   input  logic [1:0]    decode_count,
 
   input  logic [31:0]   sector_valid,
+  input  logic [5:0]    allocate_pointer,
   input  logic [1:0]    slot_free,
 
   // Tile and pixel events
@@ -109,16 +110,22 @@ module part_parse (
   // safe because a field is at most 128 bits, so two pixels in a row never both advance.
   logic [5:0] next_sector;
   logic [4:0] next_slot;
+  logic [5:0] allocated;
 
   assign next_sector = 6'(window_row[5:1]) + 6'd1;
   assign next_slot = decode_base[4:0] + next_sector[4:0];
+
+  // A slot can still hold an earlier tile's late fill, whose valid bit would pass for this
+  // tile's sector, so the sector must also have been given its slot. Once the tile has 16
+  // slots, all of its sectors have one, and a sector past 15 lies beyond the length field.
+  assign allocated = allocate_pointer - decode_base;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       next_ready <= 1'b0;
       next_zero <= 1'b0;
     end else begin
-      next_ready <= sector_valid[next_slot];
+      next_ready <= sector_valid[next_slot] && (allocated[5:4] != 2'd0 || allocated[3:0] > next_sector[3:0]);
       next_zero <= next_sector > 6'(decode_length);
     end
   end
