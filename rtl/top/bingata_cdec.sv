@@ -210,7 +210,10 @@ module bingata_cdec (
     gate_request[GATE_META] = meta_busy || request_valid || bist_active;
     gate_request[GATE_DISPATCH] = dispatch_busy || (result_valid && !result_clear);
     gate_request[GATE_CLEAR] = clear_busy || (result_valid && result_clear);
-    gate_request[GATE_MEM_REQ] = mem_req_busy || miss_valid || part_active != 4'd0;
+    // A partition requests a tile's stated sectors until it returns the tile's dispatch
+    // credit, which can be long after the tile's last quad, so mem_req stays open while
+    // any dispatch credit is out.
+    gate_request[GATE_MEM_REQ] = mem_req_busy || miss_valid || dispatch_busy;
     gate_request[GATE_MEM_RET] = mem_ret_busy || memory_pending || memory_open;
     gate_request[GATE_MERGE] = merge_busy || merge_wake;
     gate_request[GATE_MBIST] = mbist_busy;
