@@ -109,11 +109,12 @@ module bingata_cdec (
   // Metadata cache
   logic         miss_valid;
   logic [31:0]  miss_address;
-  logic [1:0]   miss_entry;
+  logic [3:0]   miss_entry;
   logic         miss_grant;
   logic         header_valid;
-  logic [1:0]   header_entry;
+  logic [3:0]   header_entry;
   logic [511:0] header_sector;
+  logic         header_queued;
   logic         header_ready;
   logic         result_valid;
   logic [15:0]  result_tag;
@@ -294,6 +295,7 @@ module bingata_cdec (
     .header_valid(header_valid),
     .header_entry(header_entry),
     .header_sector(header_sector),
+    .header_queued(header_queued),
     .header_ready(header_ready),
     .result_valid(result_valid),
     .result_tag(result_tag),
@@ -395,6 +397,7 @@ module bingata_cdec (
     .header_valid(header_valid),
     .header_entry(header_entry),
     .header_sector(header_sector),
+    .header_queued(header_queued),
     .header_ready(header_ready),
     .fill_valid(fill_valid),
     .fill_slot(fill_slot),

@@ -10,7 +10,7 @@ module cdec_mem_req
   // Header fetches
   input  logic             miss_valid,
   input  logic [31:0]      miss_address,
-  input  logic [1:0]       miss_entry,
+  input  logic [3:0]       miss_entry,
   output logic             miss_grant,
 
   // Partition sector requests
@@ -128,7 +128,7 @@ module cdec_mem_req
 
   always_comb begin
     chosen_address = miss_address;
-    chosen_id = {1'b1, 5'd0, miss_entry};
+    chosen_id = {1'b1, 3'd0, miss_entry};
     for (int p = 0; p < 4; p++) begin
       if (chosen == 3'(p + 1)) begin
         chosen_address = queue[p][read_pointer[p]][31:0];

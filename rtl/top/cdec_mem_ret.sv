@@ -17,8 +17,9 @@ module cdec_mem_ret
 
   // Header returns
   output logic              header_valid,
-  output logic [1:0]        header_entry,
+  output logic [3:0]        header_entry,
   output logic [511:0]      header_sector,
+  output logic              header_queued,
   input  logic              header_ready,
 
   // Partition ports
@@ -113,7 +114,7 @@ module cdec_mem_ret
 
   // Route the head beat
   assign header_valid = head_valid && head_id[7];
-  assign header_entry = head_id[1:0];
+  assign header_entry = head_id[3:0];
   assign header_sector = head_data;
 
   always_comb begin
@@ -123,6 +124,16 @@ module cdec_mem_ret
   end
 
   assign pop = (header_valid && header_ready) || (to_fill & fill_ready) != 4'd0;
+
+  // Flag a header beat anywhere in the input register or the buffer
+  always_comb begin
+    header_queued = beat_valid && beat_id[7];
+    for (int i = 0; i < DEPTH; i++) begin
+      if (entry_valid[i] && entry[i][519]) begin
+        header_queued = 1'b1;
+      end
+    end
+  end
 
   // Wake a fill slice while a beat for it is anywhere in the buffer, so that
   // its gate is open before the beat reaches the head

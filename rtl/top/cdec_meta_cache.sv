@@ -16,13 +16,14 @@ module cdec_meta_cache (
   // Header fetches
   output logic         miss_valid,
   output logic [31:0]  miss_address,
-  output logic [1:0]   miss_entry,
+  output logic [3:0]   miss_entry,
   input  logic         miss_grant,
 
   // Header returns
   input  logic         header_valid,
-  input  logic [1:0]   header_entry,
+  input  logic [3:0]   header_entry,
   input  logic [511:0] header_sector,
+  input  logic         header_queued,
   output logic         header_ready,
 
   // Results
@@ -52,8 +53,8 @@ module cdec_meta_cache (
   output logic [63:0]  bist_tag_word
 );
 
-  localparam int ENTRIES = 4;
-  localparam int SLOTS = 8;
+  localparam int ENTRIES = 16;
+  localparam int SLOTS = 16;
 
   // Compact header: mode [1:0], clear index [5:2], length [9:6],
   // address [41:10], width0 [57:42], width1 [73:58]
@@ -79,27 +80,30 @@ module cdec_meta_cache (
 
   state_t state;
 
-  // Each miss entry keeps the headers of its returned sector, so a header
-  // return is taken at once and never holds up the partition fills behind it.
+  // Miss entries
   logic [ENTRIES-1:0]             entry_valid;
   logic [ENTRIES-1:0]             entry_issued;
   logic [ENTRIES-1:0]             entry_returned;
   logic [29:0]                    entry_sector [ENTRIES];
   logic [3:0]                     entry_mask [ENTRIES];
-  logic [3:0][COMPACT-1:0]        entry_headers [ENTRIES];
+  logic [ENTRIES-1:0]             entry_many;
 
-  // Waiting requests
+  // Waiting requests, each with the header it named once its sector returns
+  // A slot stays valid after its result until its entry is done, because the fill of
+  // its header may read it.
   logic [SLOTS-1:0]               slot_valid;
-  logic [1:0]                     slot_entry [SLOTS];
+  logic [SLOTS-1:0]               slot_served;
+  logic [3:0]                     slot_entry [SLOTS];
   logic [1:0]                     slot_header [SLOTS];
   logic [15:0]                    slot_tag [SLOTS];
+  logic [COMPACT-1:0]             slot_fields [SLOTS];
 
   // Lookup in progress
   logic [31:0]                    lookup_index;
   logic [15:0]                    lookup_tag;
 
   // Return processing
-  logic [1:0]                     return_entry;
+  logic [3:0]                     return_entry;
   logic [3:0]                     fill_mask;
   logic                           fill_write;
   logic [7:0]                     sweep_address;
@@ -107,7 +111,7 @@ module cdec_meta_cache (
 
   // Header fetch and return
   logic                           miss_pending_any;
-  logic [1:0]                     miss_pick;
+  logic [3:0]                     miss_pick;
   logic                           load_miss;
   logic                           header_accept;
 
@@ -125,28 +129,28 @@ module cdec_meta_cache (
 
   // Free entries and slots
   logic                           entry_free_any;
-  logic [1:0]                     entry_free;
+  logic [3:0]                     entry_free;
   logic                           slot_free_any;
-  logic [2:0]                     slot_free;
+  logic [3:0]                     slot_free;
 
   always_comb begin
     entry_free_any = 1'b0;
-    entry_free = 2'd0;
+    entry_free = 4'd0;
     for (int e = ENTRIES - 1; e >= 0; e--) begin
       if (!entry_valid[e]) begin
         entry_free_any = 1'b1;
-        entry_free = 2'(e);
+        entry_free = 4'(e);
       end
     end
   end
 
   always_comb begin
     slot_free_any = 1'b0;
-    slot_free = 3'd0;
+    slot_free = 4'd0;
     for (int s = SLOTS - 1; s >= 0; s--) begin
       if (!slot_valid[s]) begin
         slot_free_any = 1'b1;
-        slot_free = 3'(s);
+        slot_free = 4'(s);
       end
     end
   end
@@ -154,18 +158,18 @@ module cdec_meta_cache (
   // Pick the next action
   logic output_free;
   logic returned_any;
-  logic [1:0] returned_pick;
+  logic [3:0] returned_pick;
   logic start_sweep;
   logic start_return;
   logic issue;
 
   always_comb begin
     returned_any = 1'b0;
-    returned_pick = 2'd0;
+    returned_pick = 4'd0;
     for (int e = ENTRIES - 1; e >= 0; e--) begin
       if (entry_valid[e] && entry_returned[e]) begin
         returned_any = 1'b1;
-        returned_pick = 2'(e);
+        returned_pick = 4'(e);
       end
     end
   end
@@ -173,8 +177,12 @@ module cdec_meta_cache (
   assign output_free = !result_valid || result_ready;
   assign start_sweep = clock_on && state == IDLE && sweep_pending && entry_valid == '0 && !bist_mode;
   assign start_return = clock_on && state == IDLE && returned_any;
-  assign issue = clock_on && state == IDLE && !sweep_pending && !returned_any && request_valid
-                 && entry_free_any && slot_free_any && !bist_mode;
+
+  // Hold lookups while a header beat is in the return buffer or its input register, so
+  // that no lookup compares while a return is handed to the requests of its entry. A
+  // request that joined the entry in such a cycle could miss its header.
+  assign issue = clock_on && state == IDLE && !sweep_pending && !returned_any && !header_queued
+                 && request_valid && entry_free_any && slot_free_any && !bist_mode;
   assign request_pop = issue;
 
   // Tag comparison
@@ -199,22 +207,22 @@ module cdec_meta_cache (
 
   // Merge with a miss to the same sector
   logic       merge_any;
-  logic [1:0] merge_entry;
+  logic [3:0] merge_entry;
 
   always_comb begin
     merge_any = 1'b0;
-    merge_entry = 2'd0;
+    merge_entry = 4'd0;
     for (int e = 0; e < ENTRIES; e++) begin
       if (entry_valid[e] && entry_sector[e] == lookup_index[31:2]) begin
         merge_any = 1'b1;
-        merge_entry = 2'(e);
+        merge_entry = 4'(e);
       end
     end
   end
 
   logic compare_hit;
   logic compare_miss;
-  logic [1:0] miss_target;
+  logic [3:0] miss_target;
 
   assign compare_hit = state == COMPARE && hit && output_free;
   assign compare_miss = state == COMPARE && !hit;
@@ -222,31 +230,33 @@ module cdec_meta_cache (
 
   // Requests waiting for the returning entry
   logic       serve_any;
-  logic [2:0] serve_slot;
+  logic [3:0] serve_slot;
   logic       serve;
 
   always_comb begin
     serve_any = 1'b0;
-    serve_slot = 3'd0;
+    serve_slot = 4'd0;
     for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (slot_valid[s] && slot_entry[s] == return_entry) begin
+      if (slot_valid[s] && !slot_served[s] && slot_entry[s] == return_entry) begin
         serve_any = 1'b1;
-        serve_slot = 3'(s);
+        serve_slot = 4'(s);
       end
     end
   end
 
-  assign serve = state == RETURN && serve_any && output_free;
+  // The fill's write takes the slot read port, so a result waits for the cycle after it
+  assign serve = state == RETURN && serve_any && output_free && !fill_write;
 
   // Fill of one header: read the tag word, then write it back
   // The tag word has no write mask, and only one fill runs at a time, so two
   // fills to one set never work from the same old word.
   logic [1:0]  fill_header;
+  logic [3:0]  fill_source;
   logic [7:0]  fill_set;
+  logic        fill_step;
   logic [23:0] fill_tag;
   logic [1:0]  fill_present;
   logic        fill_way;
-  logic        fill_step;
   logic        return_done;
 
   always_comb begin
@@ -258,9 +268,26 @@ module cdec_meta_cache (
     end
   end
 
+  // Take the header from a request that named it
+  always_comb begin
+    fill_source = 4'd0;
+    for (int s = SLOTS - 1; s >= 0; s--) begin
+      if (slot_valid[s] && slot_entry[s] == return_entry && slot_header[s] == fill_header) begin
+        fill_source = 4'(s);
+      end
+    end
+  end
+
   assign fill_set = {entry_sector[return_entry][5:0], fill_header};
   assign fill_tag = entry_sector[return_entry][29:6];
   assign fill_step = state == RETURN && fill_mask != 4'd0;
+
+  // Read one slot, for the fill's write or for a result
+  logic [3:0]         read_slot;
+  logic [COMPACT-1:0] read_fields;
+
+  assign read_slot = fill_write ? fill_source : serve_slot;
+  assign read_fields = slot_fields[read_slot];
 
   always_comb begin
     for (int w = 0; w < 2; w++) begin
@@ -308,7 +335,7 @@ module cdec_meta_cache (
     data_enable[1] = 1'b0;
     data_write = 1'b0;
     data_address = request_index[7:0];
-    data_write_word = expand(entry_headers[return_entry][fill_header]);
+    data_write_word = expand(read_fields);
     if (issue) begin
       tag_enable = 1'b1;
       data_enable[0] = 1'b1;
@@ -447,9 +474,62 @@ module cdec_meta_cache (
 
   assign sweeping = sweep_pending || state == SWEEP;
 
+  // Hand a header return to its waiting requests
+  // One header of the sector goes to the requests that named it in each cycle, and the
+  // beat leaves the return buffer with the last header that its entry needs. The beat is
+  // held only for those cycles and never waits for a result to leave, so the partition
+  // fills behind it can't stall on dispatch.
+  logic [3:0]         deliver_rest;
+  logic               deliver_first;
+  logic [3:0]         deliver_left;
+  logic [1:0]         deliver_header;
+  logic               deliver_last;
+  logic               deliver;
+  logic [COMPACT-1:0] deliver_fields;
+
+  // The headers still due come from the entry in the first cycle, then from a register
+  assign deliver_first = deliver_rest == 4'd0;
+  assign deliver_left = deliver_first ? entry_mask[header_entry] : deliver_rest;
+
+  always_comb begin
+    deliver_header = 2'd0;
+    for (int h = 3; h >= 0; h--) begin
+      if (deliver_left[h]) begin
+        deliver_header = 2'(h);
+      end
+    end
+  end
+
+  // Release the beat from a flag of the entry in the first cycle, to keep the return
+  // buffer's pop short
+  assign deliver_last = deliver_first ? !entry_many[header_entry]
+                                      : (deliver_rest & (deliver_rest - 4'd1)) == 4'd0;
+  assign deliver = header_valid && clock_on;
+  assign header_ready = clock_on && deliver_last;
+  assign header_accept = deliver && header_ready;
+  assign deliver_fields = compact(header_sector[128*deliver_header +: 128]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      deliver_rest <= 4'd0;
+    end else if (deliver) begin
+      deliver_rest <= header_accept ? 4'd0 : deliver_left & ~(4'd1 << deliver_header);
+    end
+  end
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot_fields
+    logic named;
+
+    assign named = slot_valid[s] && slot_entry[s] == header_entry && slot_header[s] == deliver_header;
+
+    always_ff @(posedge clk) begin
+      if (deliver && named) begin
+        slot_fields[s] <= deliver_fields;
+      end
+    end
+  end
+
   // Miss table
-  assign header_ready = clock_on;
-  assign header_accept = header_valid && clock_on;
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
@@ -478,14 +558,11 @@ module cdec_meta_cache (
     if (compare_miss) begin
       if (merge_any) begin
         entry_mask[miss_target][lookup_index[1:0]] <= 1'b1;
+        entry_many[miss_target] <= (entry_mask[miss_target] & ~(4'd1 << lookup_index[1:0])) != 4'd0;
       end else begin
         entry_sector[miss_target] <= lookup_index[31:2];
         entry_mask[miss_target] <= 4'd1 << lookup_index[1:0];
-      end
-    end
-    if (header_accept) begin
-      for (int h = 0; h < 4; h++) begin
-        entry_headers[header_entry][h] <= compact(header_sector[128*h +: 128]);
+        entry_many[miss_target] <= 1'b0;
       end
     end
   end
@@ -494,12 +571,21 @@ module cdec_meta_cache (
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       slot_valid <= '0;
+      slot_served <= '0;
     end else begin
       if (compare_miss) begin
         slot_valid[slot_free] <= 1'b1;
+        slot_served[slot_free] <= 1'b0;
       end
       if (serve) begin
-        slot_valid[serve_slot] <= 1'b0;
+        slot_served[serve_slot] <= 1'b1;
+      end
+      if (return_done) begin
+        for (int s = 0; s < SLOTS; s++) begin
+          if (slot_entry[s] == return_entry) begin
+            slot_valid[s] <= 1'b0;
+          end
+        end
       end
     end
   end
@@ -515,11 +601,11 @@ module cdec_meta_cache (
   // Header fetch register
   always_comb begin
     miss_pending_any = 1'b0;
-    miss_pick = 2'd0;
+    miss_pick = 4'd0;
     for (int e = ENTRIES - 1; e >= 0; e--) begin
       if (entry_valid[e] && !entry_issued[e]) begin
         miss_pending_any = 1'b1;
-        miss_pick = 2'(e);
+        miss_pick = 4'(e);
       end
     end
   end
@@ -564,7 +650,7 @@ module cdec_meta_cache (
       result_fields <= hit_fields;
       result_tag <= lookup_tag;
     end else if (serve) begin
-      result_fields <= entry_headers[return_entry][slot_header[serve_slot]];
+      result_fields <= read_fields;
       result_tag <= slot_tag[serve_slot];
     end
   end
