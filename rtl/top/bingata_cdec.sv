@@ -109,11 +109,12 @@ module bingata_cdec (
   // Metadata cache
   logic         miss_valid;
   logic [31:0]  miss_address;
-  logic [1:0]   miss_entry;
+  logic [3:0]   miss_entry;
   logic         miss_grant;
   logic         header_valid;
-  logic [1:0]   header_entry;
+  logic [3:0]   header_entry;
   logic [511:0] header_sector;
+  logic         header_queued;
   logic         header_ready;
   logic         result_valid;
   logic [15:0]  result_tag;
@@ -210,7 +211,10 @@ module bingata_cdec (
     gate_request[GATE_META] = meta_busy || request_valid || bist_active;
     gate_request[GATE_DISPATCH] = dispatch_busy || (result_valid && !result_clear);
     gate_request[GATE_CLEAR] = clear_busy || (result_valid && result_clear);
-    gate_request[GATE_MEM_REQ] = mem_req_busy || miss_valid || part_active != 4'd0;
+    // A partition requests a tile's stated sectors until it returns the tile's dispatch
+    // credit, which can be long after the tile's last quad, so mem_req stays open while
+    // any dispatch credit is out.
+    gate_request[GATE_MEM_REQ] = mem_req_busy || miss_valid || dispatch_busy;
     gate_request[GATE_MEM_RET] = mem_ret_busy || memory_pending || memory_open;
     gate_request[GATE_MERGE] = merge_busy || merge_wake;
     gate_request[GATE_MBIST] = mbist_busy;
@@ -291,6 +295,7 @@ module bingata_cdec (
     .header_valid(header_valid),
     .header_entry(header_entry),
     .header_sector(header_sector),
+    .header_queued(header_queued),
     .header_ready(header_ready),
     .result_valid(result_valid),
     .result_tag(result_tag),
@@ -392,6 +397,7 @@ module bingata_cdec (
     .header_valid(header_valid),
     .header_entry(header_entry),
     .header_sector(header_sector),
+    .header_queued(header_queued),
     .header_ready(header_ready),
     .fill_valid(fill_valid),
     .fill_slot(fill_slot),
