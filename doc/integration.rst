@@ -100,7 +100,8 @@ Clocks
 ======
 
 The three clocks are asynchronous to each other, and every signal between them
-passes a synchronizer or a request and acknowledge handshake. You need no
+passes a synchronizer or a request and acknowledge handshake, or is held data
+that a synchronized bit qualifies (the memory BIST fail bits, by done). You need no
 phase relation between them. ``cfg_clk`` may stop between register accesses.
 The block needs it only for register accesses and for the register image
 fetch after ``rst_n``, and tile traffic runs without it.
@@ -161,8 +162,10 @@ synchronous resets, so each clock must run while its reset is low.
      - ``cfg_clk``
      - at least 6 ``cfg_clk`` cycles, the shortest pulse the testbench
        applies
-     - Registers hold their reset values. If ``rst_n`` was released first,
-       the core waits for this release before it fetches the image.
+     - Registers hold their reset values. The core takes the register image
+       a few ``cfg_clk`` cycles after ``rst_n`` is released. If ``cfg_rst_n``
+       is low at that moment, the core waits for its release. A
+       ``cfg_rst_n`` that asserts later leaves the core's copies as they are.
    * - ``trst_n``
      - ``tck``
      - any length. It clears the TAP directly.

@@ -312,10 +312,15 @@ are sampled and launched on the rising edge.
 A read is acknowledged within 8 ``cfg_clk`` cycles. A write is acknowledged
 only after the core has applied it. Outside the core's reset and its sweeps
 this takes at most 32 ``cfg_clk`` cycles. A write that starts an invalidation
-is acknowledged once the sweep is done. While ``rst_n`` holds the core
-in reset, writes are acknowledged as fast as a read, because the core
-fetches the whole register image after its reset. Writes to unused addresses
-and to ``STATUS`` are ignored and acknowledged as fast as a read.
+is acknowledged once the sweep is done. A write changes only its own register
+in the core. The register port sees the core in reset from the first
+``cfg_clk`` edge after ``rst_n`` falls until the second ``cfg_clk`` edge after
+the core's reset synchronizer releases. A write that starts in that time is
+acknowledged one cycle later than a read, without waiting for the core,
+because the core takes the whole register image after its reset. A write
+whose request is in flight when ``rst_n`` falls is acknowledged within 3
+``cfg_clk`` cycles of the fall. Writes to unused addresses and to ``STATUS``
+are ignored and acknowledged as fast as a read.
 
 Registers
 ---------
@@ -479,27 +484,35 @@ No port accepts a transfer while the logic behind it is in reset.
    * - ``rst_n``
      - ``tile_req_ready``, ``tile_ret_valid``, ``mem_req_valid`` and
        ``mem_ret_credit`` drop at once, without waiting for a clock edge.
-       Tiles in flight are lost, and beats that arrive are dropped. A pending
-       register write is acknowledged, and its value reaches the core with the
-       register image.
-     - The core sweeps the tags (256 cycles) and fetches the register image.
-       Then ``STATUS.READY`` and ``tile_req_ready`` rise, and the 10 credits
-       are pulsed. A request in the first cycle that ``tile_req_ready`` is
-       high is accepted and served with the current contents of the
-       registers, which are the values software last wrote, or the reset
-       values for any register that a later ``cfg_rst_n`` cleared. This takes
-       at most 2,000 ``clk`` cycles while ``cfg_clk`` runs. If ``cfg_rst_n``
-       is asserted too, the core waits for its release and takes the reset
-       values. A BIST run in progress is abandoned: MBIST bits [1:0] read 0
-       until the next start, and the normal tag sweep follows.
+       Tiles in flight are lost, and beats that arrive are dropped. A
+       register write in flight is acknowledged within 3 ``cfg_clk`` cycles,
+       and a write that starts while the core is in reset is acknowledged
+       without waiting for it. Their values reach the core with the register
+       image. A BIST start that the core has not yet taken is dropped.
+     - The core sweeps the tags (256 cycles). A few ``cfg_clk`` cycles after
+       the release, once the register port sees the core out of reset and
+       no access is in progress, the core takes every register as it reads
+       at that moment (the register image). If ``cfg_rst_n`` is low then,
+       the image is taken after its release, with the reset values. A
+       ``cfg_rst_n`` that asserts after the image was taken acts as
+       ``cfg_rst_n`` alone, and the core keeps the image. Then
+       ``STATUS.READY`` and ``tile_req_ready`` rise, and the 10 credits are
+       pulsed. A request in the first cycle that ``tile_req_ready`` is high
+       is accepted and served with that image and every write acknowledged
+       since. This takes at most 2,000 ``clk`` cycles while ``cfg_clk``
+       runs. A BIST run in progress is abandoned: MBIST bits [1:0] read 0
+       until the next start, and the normal tag sweep follows. A start that
+       the TAP still holds starts no run.
    * - ``cfg_rst_n``
-     - ``cfg_ack`` is low. A handshake in progress is abandoned, and its
-       write may or may not have reached the core. The registers return to
-       their reset values. The core keeps its copies, and tile traffic is not
-       affected.
-     - A request with ``cfg_req`` high at release is served as a new request.
-       Reads return the reset values until software writes the registers
-       again, and the core keeps its old copy of each register until then.
+     - ``cfg_ack`` is low. A write in progress is abandoned, and the core's
+       copy of that register holds either its old value or the written one.
+       The registers return to their reset values. The core keeps its
+       copies, and tile traffic is not affected.
+     - A request with ``cfg_req`` high at release is served as a new request,
+       and a write in the first cycle after the release is applied like any
+       other. Reads return the reset values until software writes the
+       registers again, and the core keeps its old copy of each register
+       until software writes that register.
    * - ``trst_n``
      - The TAP is held in Test-Logic-Reset. Tile traffic and a BIST run in
        progress are not affected.
@@ -542,17 +555,21 @@ instruction register has 4 bits, and Capture-IR loads 0101.
      - A run is in progress, from the moment the core accepts the start
        (a start can wait for an invalidation sweep to end)
    * - [1]
-     - A run has finished since the last start
+     - A run has finished since the last start. Reads 0 from the falling edge
+       of ``tck`` in the Update-DR that starts a run.
    * - [2]
-     - A top SRAM failed in the last run, cleared when a start is accepted
+     - A top SRAM failed in the last run. Valid while bit 1 is 1, and reads 0
+       from the Update-DR that starts a run until that run has finished.
    * - [6:3]
-     - Bit 3+p: an SRAM of partition p failed in the last run, cleared when
-       a start is accepted
+     - Bit 3+p: an SRAM of partition p failed in the last run, with the same
+       timing as bit 2
    * - [7]
      - 0
 
 Update-DR with bit 0 set starts a run, and is ignored while a run is in
-progress. The other bits are ignored on update. A run tests all SRAMs of the
+progress. The start is taken at the falling edge of ``tck`` in Update-DR, and
+``tck`` may stop there. The instruction register is likewise loaded at the
+falling edge in Update-IR. The other bits are ignored on update. A run tests all SRAMs of the
 top and of the four partitions in parallel at ``clk`` with March C-
 (w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, r0) on all-zero and all-one
 words. That is 10 operations per word, or 2,560 ``clk`` cycles for the

@@ -332,7 +332,9 @@ The three clocks are asynchronous to each other. Setup uncertainty is 30 ps and
 hold uncertainty 8 ps on all clocks, and OCV is 5% early and late. Setup is
 checked at SS (0.63 V, 100 C), and hold at SS and FF. Signals between
 clocks cross through a ``*_sync`` wrapper or a request and acknowledge
-handshake.
+handshake. The memory BIST fail bits are held data that the synchronized done
+bit qualifies. The TAP takes them at the first ``tck`` edge that sees done,
+and shows done two edges later.
 
 Clock trees
 -----------
@@ -476,17 +478,22 @@ when the reset asserts. They are not scanned. Each partition receives the raw
      - First access after release
    * - ``rst_n``
      - Must be held for at least 8 ``clk`` cycles. All tiles in flight are
-       dropped, in the top and in all partitions. The core's copies of the
-       registers are reset, but ``cfg_regs`` keeps its values.
-     - The core writes all 256 tag words invalid (256 cycles) and fetches the
-       whole register image from ``cfg_regs``. Then ``tile_req_ready`` rises,
+       dropped, in the top and in all partitions. ``cfg_regs`` keeps its
+       values, and a write in flight is acknowledged and reaches the core
+       with the image.
+     - The core writes all 256 tag words invalid (256 cycles) and takes the
+       whole register image from ``cfg_regs`` with the first request after
+       its reset, which ``cfg_regs`` raises once it sees the core out of
+       reset. A request raised before the reset is never taken. Then
+       ``tile_req_ready`` rises,
        the 10 initial memory credits are pulsed, and the first request is
        served with the registers as software last wrote them.
    * - ``cfg_rst_n``
      - The registers return to their reset values, and ``cfg_ack`` stays low.
        The core keeps the copies it last received and goes on serving tiles.
      - A register keeps a different value in the core until software writes
-       it again. A read returns the reset value.
+       it again, because a write changes only its own register in the core.
+       A read returns the reset value.
    * - ``trst_n``
      - The TAP goes to Test-Logic-Reset with IDCODE selected, asynchronously
        and without a synchronizer, as IEEE 1149.1 intends. There is no
@@ -644,6 +651,13 @@ order, so the return path holds 10 beats in the FIFO and 2.5 beats in each fill
 slice. The workload run measures the rate on the RTL, and the random-mix run
 shuffles freely with no rate target.
 
+A header return goes to the metadata cache over one header bus, one header a
+cycle. A header beat whose miss entry named k of its sector's headers stays at
+the FIFO head for k cycles (at most 4), and lookups wait while a header beat
+is queued, so that no request joins an entry after its headers have passed.
+The hold never waits on a dispatch or a result, so the fills behind it always
+drain.
+
 Line-buffer ring
 ----------------
 
@@ -653,7 +667,9 @@ has moved past both of its rows. Waiting for the fill matters when a header
 states more sectors than the tile's fields use: decoding can finish before the
 last of them returns, and a slot freed early would be requested again under an
 id that is still outstanding. The fetch unit requests the next sector whenever a slot is free
-and a descriptor has sectors left to fetch.
+and a descriptor has sectors left to fetch. Decoding reads a sector only once
+its slot has been given to the decoding tile and that tile's fill has landed,
+because the slot's valid bit can still belong to an earlier tile's late fill.
 
 A sector's round trip is about 55 cycles (estimate). It takes about 9 cycles
 from the free slot through the partition boundary and the request arbiter, 40
@@ -1300,8 +1316,8 @@ below holds.
    * - ``mem_req``
      - A sector request or credit pulse is in a port register or a queue, the
        skid buffer or the output register holds a request, a request was
-       offered in the previous cycle, a header miss waits, or any partition
-       holds a tile (dispatched, and its quad 15 not yet granted)
+       offered in the previous cycle, a header miss waits, or a partition
+       holds a dispatch credit (it may still request sectors of that tile)
    * - ``mem_ret``
      - A beat is in the input register or the FIFO, credits are owed or a
        credit is being sent, the initial credits are due, a memory request is
