@@ -23,6 +23,8 @@ ci-function:
 	signoff run signoff/bingata_cdec.toml --only lock,design,bench,coverage,mutants
 	@echo "== partition bench on the enable without its capture registers, which must fail"
 	$(MAKE) wake-fix-test
+	@echo "== TAP status crossing: fail bits settled at tck before done"
+	$(MAKE) tap-status
 
 # Partition through global placement, its equivalence, floorplan checks and grid drop,
 # then on to its final layout for the abstract, the spare report and the base layers
