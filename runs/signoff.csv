@@ -2,36 +2,36 @@ name,figure,value
 bingata_cdec,bench_first_quad_cycles,26
 bingata_cdec,bench_return_gbps,57.61
 bingata_cdec,bench_tile_gap_cycles,0
-bingata_cdec,bench_window_end_ns,9599.34
-bingata_cdec,bench_window_start_ns,6183.28
-bingata_cdec,cell_area_um2,11838.4
-bingata_cdec,core_area_um2,69536.1
-bingata_cdec,die_area_um2,72601.4
-bingata_cdec,excepted_endpoints,3456
+bingata_cdec,bench_window_end_ns,9950.73
+bingata_cdec,bench_window_start_ns,6534.67
+bingata_cdec,cell_area_um2,12257.5
+bingata_cdec,core_area_um2,69965.3
+bingata_cdec,die_area_um2,73038.1
+bingata_cdec,excepted_endpoints,3474
 bingata_cdec,exceptions,8
-bingata_cdec,hold_slack_ns,0.006431
+bingata_cdec,hold_slack_ns,0.007365
 bingata_cdec,max_delays_ns,16.111
 bingata_cdec,period_ns,1.111
-bingata_cdec,power_mw,115.796
-bingata_cdec,setup_slack_ns,0.068916
-bingata_cdec,synth_cells,44380
-bingata_cdec,timed_endpoints,146259
-bingata_cdec,wire_length_um,797131
+bingata_cdec,power_mw,117.489
+bingata_cdec,setup_slack_ns,0.129884
+bingata_cdec,synth_cells,46906
+bingata_cdec,timed_endpoints,150504
+bingata_cdec,wire_length_um,834414
 cdec_part,bench_first_quad_cycles,26
 cdec_part,bench_return_gbps,57.61
 cdec_part,bench_tile_gap_cycles,0
-cdec_part,bench_window_end_ns,9599.34
-cdec_part,bench_window_start_ns,6183.28
-cdec_part,cell_area_um2,3262.25
+cdec_part,bench_window_end_ns,9950.73
+cdec_part,bench_window_start_ns,6534.67
+cdec_part,cell_area_um2,3259.32
 cdec_part,core_area_um2,8819.73
 cdec_part,die_area_um2,9238.47
 cdec_part,excepted_endpoints,12
 cdec_part,exceptions,6
-cdec_part,hold_slack_ns,0.007518
+cdec_part,hold_slack_ns,0.008348
 cdec_part,max_delays_ns,11.111
 cdec_part,period_ns,1.111
-cdec_part,power_mw,47.4169
-cdec_part,setup_slack_ns,0.091012
-cdec_part,synth_cells,16880
+cdec_part,power_mw,47.7814
+cdec_part,setup_slack_ns,0.07712
+cdec_part,synth_cells,16797
 cdec_part,timed_endpoints,33210
-cdec_part,wire_length_um,128797
+cdec_part,wire_length_um,127168
