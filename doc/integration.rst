@@ -510,14 +510,12 @@ The other weaknesses that matter to you:
   S12).
 - The return credit loop has no slack, so a quad that waits a cycle for its
   grant costs its partition a cycle of throughput.
-- A partition loses one clock edge on a wake from idle, which adds one cycle
-  of sector-request latency and changes no data.
 - The top holds 44,380 cells after synthesis, against 16,000 planned, and
   52,767 in its final layout, of which 780 are spares and 1,218 hold cells.
 - Full-load power is 107.15 mW (run S12), over release 1.2's 105.0 mW and
   over release 1.3's bound of release 1.2.2's 106.51 mW and the spares' own
   0.06 mW.
-- Four mutants survive the testbench (run S12), and none of them changes an
-  output. The specification gives the reason for each.
+- Some mutants survive the testbench, within the sign-off bars. The
+  specification lists release 1.4's six survivors with the reason for each.
 - Timing with the SRAMs and the power that includes them are estimates, because
   the kit's SRAM views are typical only.
