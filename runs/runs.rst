@@ -914,3 +914,14 @@ in the last column says what the run decided.
      - 0
      - 3,262 / 11,838
      - s15_patch.rst
+   * - S16
+     - 048fa42
+     - both
+     - sign-off (partition PASS, top FAIL)
+     - +129.9 (sign-off, top); +77.1 (partition)
+     - 0
+     - +7.4 (top); +8.3 (partition)
+     - n/a
+     - n/a
+     - 12,257 (top)
+     - s16_repairs.rst
