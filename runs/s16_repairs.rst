@@ -36,3 +36,8 @@ the own checks after it (ir_drop, power table check, hand-off and records of
 added cells and timing excerpts) did not all run in S16, and the release
 figures of the README's target table other than those above are not
 re-measured. Release 1.5 is therefore not signed off at the top.
+
+At the top, crossings (11 of 11), equivalence, rtl, coverage and mutants
+pass in run S16. The mutant survivors are 25, 104 and 107; 25 and 104 are
+new with the repairs and have no better test yet (a row in
+``signoff/pending``).
