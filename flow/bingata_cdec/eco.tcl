@@ -16,6 +16,9 @@ flow::report_slack "before the ECO"
 #   setup                 repair setup at both corners
 #   size CELL MASTER      give one instance another master
 #   buffer CELL PIN...    put a CELL in front of the named load pins
+#   buffer_far CELL UM PATTERN
+#                         put a CELL in front of the clock pin of each register named
+#                         by PATTERN that stands more than UM from its clock driver
 set list_path [flow::env FLOW_ECO_LIST]
 set handle [open $list_path]
 set fixes {}
@@ -66,6 +69,42 @@ foreach fix $fixes {
             insert_buffer -buffer_cell [lindex $words 1] -load_pins $loads \
                 -location [lmap value $location {expr {double($value) / [$block getDbUnitsPerMicron]}}] \
                 -buffer_name eco_buffer_$count -net_name eco_net_$count
+        }
+        buffer_far {
+            # Measure from the clock driver's origin to the register's, along x and y
+            lassign $words - master_name distance pattern
+            set dbu [$block getDbUnitsPerMicron]
+            set far 0
+            foreach inst [$block getInsts] {
+                if {![string match $pattern [$inst getName]]} {
+                    continue
+                }
+                set net [[$inst findITerm CLK] getNet]
+                set driver NULL
+                foreach term [$net getITerms] {
+                    if {[$term isOutputSignal]} {
+                        set driver [$term getInst]
+                    }
+                }
+                if {$driver eq "NULL"} {
+                    flow::fail "no clock driver for [$inst getName]"
+                }
+                lassign [$inst getLocation] x y
+                lassign [$driver getLocation] driver_x driver_y
+                set length [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+                if {$length <= $distance} {
+                    continue
+                }
+                set loads [get_pins [$inst getName]/CLK]
+                if {[llength $loads] != 1} {
+                    flow::fail "can't find the clock pin of [$inst getName]"
+                }
+                insert_buffer -buffer_cell $master_name -load_pins $loads \
+                    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                    -buffer_name eco_buffer_${count}_$far -net_name eco_net_${count}_$far
+                puts [format "eco: buffered [$inst getName], %.1f um from [$driver getName]" $length]
+                incr far
+            }
         }
         default {
             flow::fail "unknown fix: $fix"

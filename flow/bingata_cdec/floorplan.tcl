@@ -76,7 +76,7 @@ foreach band {north south west} {
 }
 
 flow::step "size the bands"
-# Cells fill half of each band at synthesis. The clock tree, repair and hold buffers add
+# Cells fill 51% of each band at synthesis. The clock tree, repair and hold buffers add
 # about a quarter, which leaves room for routing at the end.
 set channel_x [expr {[snap_up [expr {$part_w + $channel_target}] $grid_x] - $part_w}]
 set channel_y [expr {[snap_up [expr {$part_h + $channel_target}] $grid_y] - $part_h}]

@@ -17,7 +17,7 @@ set partition_master cdec_part
 set data_sram_master fakeram_256x128
 set tag_sram_master fakeram_256x64
 set macro_orients {R0 MY}
-set band_utilization 0.50
+set band_utilization 0.51
 set halo 1.08
 set channel_target 10.0
 set channel_limit 12.0
