@@ -1555,12 +1555,14 @@ of the interface specification.
 Mutants that change no output
 -----------------------------
 
-Six mutants of the sign-off command's draws survive the bench in release 1.4:
-7, 97, 105 and 107, as in runs S3, S5, S8, S9, S10 and S12, and 14 and 103,
-which hold a partition's gate open. None of them changes an output under any
-input sequence that the interface allows, but the command's proof did not
-decide them, so they stay counted as survivors. The reasons follow from the
-RTL, and no run of the bench is meant to catch them.
+Eight mutants of the sign-off command's draws survive the bench: 7, 97, 105
+and 107, as in runs S3, S5, S8, S9, S10 and S12, 14 and 103, which hold a
+partition's gate open, and at the top 25, which holds a partition's pixel
+gate open, and 104, in the miss table's returned flags (both from run S16,
+on the 16-entry miss table). None of them changes an output under any input
+sequence that the interface allows, but the command's proof did not decide
+them, so they stay counted as survivors. The reasons follow from the RTL, and
+no run of the bench is meant to catch them.
 
 Up to release 1.3 the bench caught 14 and 103, because an open partition gate
 kept the edge that a closed one lost on a wake, and the idle_wake and
@@ -1614,6 +1616,32 @@ cannot see.
        partition's request never falls and its gate stays open
      - The same as for 14: the gate only passes edges at which every unit
        holds its state. ``busy`` reaches nothing but the gate's enable.
+   * - 25, top
+     - Bit 2 of the sum ``part_tiles[p] + dispatched[p]`` in
+       ``u_clock_ctrl`` is stuck at 1, so a partition's tile count never
+       falls to 0 and ``part_active`` stays high
+     - ``part_active`` reaches nothing but the request of the partition's
+       pixel gate, whose clock drives only that partition's registers in
+       ``u_ret_merge``, so the mutant only adds edges. The gate is closed
+       only while ``part_busy`` is low (no pixel held, no full quad, no
+       credit owed or leaving) and the partition holds no tile, so no
+       ``ret_valid`` comes. At such an edge every one of those registers
+       keeps its value: ``pixel_valid`` takes the low ``ret_valid``, the
+       quad slots and pointers move only on a held pixel or a granted quad,
+       and the credit count stays at 0.
+   * - 104, top
+     - The condition ``compare_miss && !merge_any`` that clears an entry's
+       returned flag as the entry is taken is inverted in
+       ``u_meta_cache``, so the flag of the first free entry is cleared in
+       every other cycle instead
+     - An entry is taken only in a COMPARE cycle, which always follows an
+       IDLE cycle that issued the lookup, with the clock on. Between the two
+       no entry is taken or freed, so the first free entry is the same one,
+       and the mutant clears its flag at the IDLE cycle's edge. A flag is set
+       only for an entry whose header returns, which is never a free one, so
+       the entry is taken with its flag clear in both designs. Clearing the
+       flag of a free entry in other cycles changes nothing that a free
+       entry drives.
    * - 107, top
      - The function-mode write enable of line-buffer register file 1 in
        ``u_part2`` is stuck high
