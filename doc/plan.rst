@@ -177,8 +177,9 @@ Top
        the replacement bit. A fill takes the way that holds the tag, else an
        invalid way, else the way that the replacement bit names, and then
        points the bit at the other way. A 16-entry miss table merges misses
-       to one header sector. A fill re-reads the tag word and writes it back, and fills to
-       one set are serialized. A returning header goes straight to the
+       to one header sector, and up to 16 requests wait on its entries. A
+       fill re-reads the tag word and writes it back, and fills to one set
+       are serialized. A returning header goes straight to the
        requests waiting for it.
    * - ``dispatch``
      - Sends each compressed or raw tile to an enabled partition that holds a
@@ -302,8 +303,8 @@ starts as soon as its first sector is in the buffer.
 The left-neighbor loop (predict, then add the residual) closes in one cycle.
 With more than one context the next tile's front end works while the current
 tile's last pixels decode, so no gap opens between tiles. With the three
-contexts of ``cdec_part`` the latency run measures a gap of 0 cycles (runs
-S3, S5, S8, S9, S10 and S12).
+contexts of ``cdec_part`` the latency run measures a gap of 0 cycles (run
+S16).
 
 Clocks, resets and modes
 ========================
@@ -334,7 +335,12 @@ checked at SS (0.63 V, 100 C), and hold at SS and FF. Signals between
 clocks cross through a ``*_sync`` wrapper or a request and acknowledge
 handshake. The memory BIST fail bits are held data that the synchronized done
 bit qualifies. The TAP takes them at the first ``tck`` edge that sees done,
-and shows done two edges later.
+and shows done two edges later. From the Update-DR of a start until the core
+has taken it, the TAP shows done and the fail bits as 0, so a capture never
+reads the last run's result as the new one's. The TAP's instruction and its
+BIST request change on the falling edge of ``tck`` in Update-IR and
+Update-DR, as IEEE 1149.1 has it, so they take effect while ``tck`` is
+stopped low after those states.
 
 Clock trees
 -----------
@@ -380,44 +386,45 @@ there::
 
     lag(SS) = (lag(FF) + r x I(SS) - I(FF)) / r
 
-Run S10's tree came out 3 to 8 ps short of the lag at FF at the clock-tree
-stage and 2 to 8 ps short in the final layout. In run S12 the partitions'
-insertion of 146.8 ps at SS and 98.2 ps at FF gives a lag of 48.1 ps at SS
-for the 35 ps at FF; the run did not measure the lag that the final layout
-gives. The top's sign-off, which times the paths across the partition pins
-through the partition's views, reads +6.4 ps of hold at FF, on a path inside
-the top. Release 1.4 keeps the top's tree, and the patched partition's views
-move its insertion by 0.02 ps (run S15).
+The top's sign-off times the paths across the partition pins through the
+partition's views, and flat timing reads them whole.
 
 With the spare groups in place, the partition's tree is built with 25 ps of
 skew, where 15 ps put a buffer between the root gate and its branches and
 raised the insertion by about 15 ps, and the top's trunk is built of
 ``BUFx12f`` and larger, where ``BUFx8`` stages of 54 ps on the trunk raised
-the top's mean insertion to 336 ps (runs P17 and T34). The top's root-gate
-enable flops are pulled onto their gates once the tree is built, and five of
-them stood over 60 um from their leaf buffers, so the routed top takes a
-scripted ECO that gives each of those a clock buffer of its own and three
-leaves larger buffers (run S12).
+the top's mean insertion to 336 ps (runs P17 and T34).
+
+The top's root-gate enable flops are pulled onto their gates once the tree is
+built, which can leave a flop far from its leaf buffer. Sign-off read up to
+82 ps of clock slew at TT on such flops against its limit of 60 ps (runs S11
+and S16). The routed top therefore takes a scripted ECO that gives every
+enable flop more than 40 um from its clock driver a buffer of its own at its
+clock pin. In the current top layout these are six flops, ``clock_on[1]`` to
+``clock_on[5]`` and ``clock_on[8]``, 50 to 107 um from their drivers, and
+the registers' clock-pin slew at TT is then 56.6 ps at most (run P22).
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure (run S15)
+   * - Figure (run S17)
      - ``cdec_part``
      - ``bingata_cdec``
    * - Mean ``clk`` insertion at the registers, SS / FF
-     - 146.9 / 98.2 ps (timing views; 146.8 / 98.2 in run S12)
-     - 317.0 / 215.1 ps
+     - FIGURE(S17: partition mean clk insertion at SS and FF, timing views)
+     - FIGURE(S17: top mean clk insertion at the registers at SS and FF)
    * - Partition flops behind the top's register mean, SS / FF
      - -
-     - 48.1 / 35.0 ps designed
+     - FIGURE(S17: designed partition lag at SS from the formula above) /
+       35.0 ps designed
    * - Clock gate copies
-     - 253
-     - 1,037
+     - FIGURE(S17: partition clock gate copies)
+     - FIGURE(S17: top clock gate copies)
    * - Clock buffers (``make added-cells``)
-     - 85 (12 for register files)
-     - 934 (3 for SRAMs), and 5 ECO buffers at enable flops
+     - FIGURE(S17: partition clock buffers, those for register files apart)
+     - FIGURE(S17: top clock buffers, those for SRAMs apart), and 6 ECO
+       buffers at enable flops
 
 The memory return register (``mem_ret.beat_data``) gets no designed skew. Its
 hold from the ``mem_ret`` ports costs about 43 ps at FF, two delay cells an
@@ -480,7 +487,9 @@ when the reset asserts. They are not scanned. Each partition receives the raw
      - Must be held for at least 8 ``clk`` cycles. All tiles in flight are
        dropped, in the top and in all partitions. ``cfg_regs`` keeps its
        values, and a write in flight is acknowledged and reaches the core
-       with the image.
+       with the image. A BIST start in flight is dropped with the run it
+       would have begun, and a request that the TAP still holds from before
+       the reset starts no run.
      - The core writes all 256 tag words invalid (256 cycles) and takes the
        whole register image from ``cfg_regs`` with the first request after
        its reset, which ``cfg_regs`` raises once it sees the core out of
@@ -537,7 +546,7 @@ The top's ``scan_en`` is buffered by location before design-rule repair:
 leaf buffers (``BUFx6f``) for at most 64 flops within 50 um, whose ``SE``
 pins take 1.02 fF each at SS, and upper buffers for at most 16 of those, until
 the port drives at most four pins. This takes 416 buffers where design-rule
-repair took 815 (runs S9 and S8), and 410 in run S12. In the partition the repair's own tree of
+repair took 815 (runs S9 and S8). In the partition the repair's own tree of
 224 buffers stays: built by location there, the enable moved the placement
 enough that the partition's clock insertion rose to its 150 ps limit (runs
 P14 and P15).
@@ -722,9 +731,8 @@ its grant costs its partition a cycle.
 Area and outline
 ----------------
 
-The figures below come from synthesis and the floorplan of the RTL at freeze
-(runs P5 and T4 in the run records). Macro areas are taken from the kit's
-abstracts.
+The figures below come from synthesis and the floorplan of the current RTL.
+Macro areas are taken from the kit's abstracts.
 
 .. list-table::
    :header-rows: 1
@@ -735,22 +743,25 @@ abstracts.
      - Macros
      - Outline
    * - ``cdec_part``
-     - 16,877 with 5,026 flops, 3,262 um2 in the final layout of run S12
+     - 16,797 (run S16), 3,259 um2 in the final layout of run S16
      - 1,498 um2 (4 x 8.36 x 28.0 um, 2 x 8.36 x 33.6 um)
      - core 8,820 um2, 115.0 x 76.7 um (1.5 to 1), die 117.2 x 78.8 um,
-       54.0% used in the final layout of run S12, spares included
+       FIGURE(S17: partition utilization in the final layout, spares
+       included, from the design_targets check)
    * - ``bingata_cdec`` logic
-     - 44,380 with 22,475 flops (run S12)
+     - 46,906 (run S16)
      - 3,511 um2 (2 x 16.72 x 84 um, 16.72 x 42 um)
-     - die 287.3 x 252.7 um (run S12)
+     - die 289.01 x 250.56 um, 72,413 um2 (run P22)
 
 The partition's core is sized from its synthesized area with every flop
 counted at its scan flop's size, plus 6% for the clock tree, hold repair and
-port buffers that come after placement, at 54% and 1.5 to 1. With three decode
-contexts the partition is 16,877 cells against the 22,000 that were planned;
-two contexts (18,091 cells in a trial synthesis with another script) already
-close the gap between tiles, and the third was kept because the plan sizes
-``CONTEXTS`` to the value nearest the planned count.
+port buffers that come after placement, at 54% and 1.5 to 1. The core is
+rounded to whole rows and sites, so a change of a few cells leaves the
+outline as it is. With three decode contexts the partition is 16,797 cells
+against the 22,000 that were planned. Two contexts (18,091 cells in a trial
+synthesis with another script) already close the gap between tiles, and the
+third was kept because the plan sizes ``CONTEXTS`` to the value nearest the
+planned count.
 
 The top is larger than the 16,000 cells that were planned because its storage
 on the return path is larger. The input register, the 10-beat FIFO and the
@@ -760,46 +771,44 @@ top's synthesized netlist must stay under 48,000 cells, 1.5 times the
 32,000 of its limits, which it does.
 
 Layout adds cells for the clock trees, hold and setup repair, port buffers
-and the spare groups. The table gives the final layouts of the release run
-S12 (``make added-cells`` counts them by class from the final netlists, the
-spares apart).
+and the spare groups. ``make added-cells`` counts them by class from the
+final netlists, the spares apart.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 16 16 48
 
    * - Level
-     - After synthesis
+     - After synthesis (run S16)
      - Final layout
      - Added by layout
    * - ``cdec_part``
-     - 16,877
-     - 18,326 and 270 spares
-     - 402 hold, 85 clock tree, 253 clock gate copies, 457 setup repair,
-       298 design rule, 413 other, 270 spares
+     - 16,797
+     - FIGURE(S17: partition cells in the final layout) and 270 spares
+     - FIGURE(S17: partition cells added by class, make added-cells)
    * - ``bingata_cdec``
-     - 44,380
-     - 51,987 and 780 spares
-     - 1,224 hold, 934 clock tree, 1,037 clock gate copies, 1,260 setup
-       repair, 410 scan enable tree, 2,150 design rule, 633 other, 780 spares
+     - 46,906
+     - FIGURE(S17: top cells in the final layout) and 780 spares
+     - FIGURE(S17: top cells added by class, make added-cells)
    * - Block, four partitions and the top
-     - 111,888
-     - 125,291 and 1,860 spares
+     - 114,094
+     - FIGURE(S17: block cells in the final layout) and 1,860 spares
      -
 
 The block is larger than the 104,000 cells of the plan (four partitions of
 22,000 and a top of 16,000) because the top holds the return storage
-described above. The clock gate copies (2,049 in the block) keep each level's
-insertion low, as the clock trees above describe. Most of the top's hold cells
-pad the inputs from ``mem_ret`` into the memory return register (1,031 in run S12), each
-of which needs about 43 ps at FF. The scan chains of both levels follow the
+described above. The clock gate copies keep each level's insertion low, as
+the clock trees above describe. Most of the top's hold cells pad the inputs
+from ``mem_ret`` into the memory return register, each of which needs about
+43 ps at FF. The scan chains of both levels follow the
 leaves of their clock trees, which keeps the shift paths free of hold cells.
 Hold repair pads only the ends that miss its margin: in the partition,
 padding the ends that met it too had given 244 more delay cells a copy, most
 of them a second or third cell on an input port (run S8 against S9).
 
 The die follows from the partition array and three bands of top logic around
-it (run S12):
+it. Synthesis gives each band's cell area, and cells fill 51% of each band
+(run P22):
 
 .. list-table::
    :header-rows: 1
@@ -814,18 +823,18 @@ it (run S12):
      - 245 x 170 um
    * - West column
      - the three ``meta_cache`` macros stacked, 218 um with their spacing,
-       and their logic at 30%
-     - 32.8 um
+       and the west logic beside them
+     - FIGURE(S17: west column width and its cell area)
    * - North band
-     - 2,884 um2 of return logic over 247 um
+     - the return logic over 247 um, rounded up to the 2.16 um grid
      - 25.9 um
    * - South band
-     - 5,956 um2 of request and return logic over 247 um, rounded up to the
-       2.16 um grid (5,952 um2 and 49.7 um in run S10)
-     - 51.8 um
+     - FIGURE(S17: south band cell area at synthesis) of request and return
+       logic over 247 um, rounded up to the 2.16 um grid
+     - 49.68 um
    * - Die
-     - core 279.9 x 248.4 um, with edge margins
-     - 287.3 x 252.7 um
+     - core FIGURE(S17: top core width) x 246.24 um, with edge margins
+     - 289.01 x 250.56 um
 
 Floorplan
 =========
@@ -882,11 +891,9 @@ Spare cells
 
 Both levels carry groups of spare cells in their base layers, so that a
 functional fix found after the base layers are frozen needs new metal and vias
-only. The first fix, for the gated edge that a partition lost on a wake (see
-Clock gating), takes five spares of the ``part_clock`` group in release 1.4
-(see Patches), and later ones are expected in the top's control units. The mix and the places of the groups therefore serve small fixes of
-control logic beside the root gates, their enable flops and the state
-machines.
+only. Such fixes are expected in control logic beside the root gates, their
+enable flops and the state machines, and the mix and the places of the groups
+serve those. Every spare of the current layouts is free.
 
 Mix
 ---
@@ -963,15 +970,15 @@ take from placement (1.52 um2 a group) stays under 0.4% of each core.
    * - ``cdec_part``
      - 15 on a 5 x 3 lattice over the core, 3 at ``part_clock``,
        ``part_fetch`` and ``part_ctx``
-     - 270, 5 in use
-     - 1.45% of 18,596 (run S15)
+     - 270
+     - FIGURE(S17: partition spare share of placed cells)
      - 30 / 22 um
    * - ``bingata_cdec``
      - 45 on lattices over the bands and channels, 7 by the control of
        ``clock_ctrl``, ``dispatch``, ``mem_req``, ``mem_ret``, ``ret_merge``
        and ``meta_cache``
      - 780
-     - 1.48% of 52,767 (run S15)
+     - FIGURE(S17: top spare share of placed cells)
      - 35 / 26 um
 
 A lattice point stands at the middle of each cell of an even grid over its
@@ -993,26 +1000,24 @@ lies half a pitch away in each direction: 11.5 + 12.8 um in the partition and
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - Distance to the nearest complete group (run S15)
+   * - Distance to the nearest complete group (run S17)
      - Limit
      - ``cdec_part``
      - ``bingata_cdec``
    * - Registers, farthest
      - 30 / 35 um
-     - 25.6 um
-     - 28.4 um
+     - FIGURE(S17: partition, farthest register)
+     - FIGURE(S17: top, farthest register)
    * - Registers, 95%
      - 22 / 26 um
-     - 18.7 um
-     - 23.2 um
+     - FIGURE(S17: partition, 95% of registers)
+     - FIGURE(S17: top, 95% of registers)
    * - Root gates, farthest
      - 30 / 35 um
-     - 6.8 um
-     - 21.6 um
+     - FIGURE(S17: partition, farthest root gate)
+     - FIGURE(S17: top, farthest root gate)
 
-A group with a spare in use no longer counts as complete, so since release
-1.4 the partition's distances leave out ``g15``. In run S12, with every group
-complete, they were 25.6 and 18.5 um, and 5.5 um to the root gate.
+A group with a spare in use no longer counts as complete.
 
 Tie-off and the spare flops
 ---------------------------
@@ -1028,9 +1033,8 @@ clock pin is tied is unclocked, and the timing sign-off refuses an unclocked
 register. The flop is taken off the clock while the tree is built and then
 hung on the leaf net of its nearest register, so it moves no branch of the
 tree and stands behind the same gate as its neighbours. Its clock pin is its
-cost: in run S12 all spares of the block draw 0.06 mW at full load, the
-flops' clock pins included, which the power breakdown gives as a class of
-its own. The gated share
+cost, and the power breakdown gives the spares' power, the flops' clock pins
+included, as a class of its own. The gated share
 counts the levels' own flops only, since a spare holds no state, and the spare
 flops sit behind gates in any case. The spare flops are on no scan chain, and
 the chains keep their counts and lengths. A fix that takes a spare flop into
@@ -1066,22 +1070,39 @@ outside the router's vias, and the cell boundaries, cell interiors included.
 ``make base-layers`` writes a digest of each level's GDS on the base layers,
 one line a layer. The digest sums a value of every shape over the flattened
 layout, so it does not depend on the order of shapes and cells or on cell
-names. The digests of the release are committed in ``eco/base/`` with the
-generator's name, as the base that a later ECO is compared with by ``make
-base-layers-compare``. ``make base-layers-test`` shows the comparison passing
-on a partition rewritten in another order and on one with an added V1 via,
+names. The digests of the current layouts are committed in ``eco/base/``
+with the generator's name and the run (P21 for the partition, P22 for the
+top). ``make base-layers-compare`` compares the GDS of each level in the
+build with them, so it shows that a clean rebuild gives the same base layers,
+and a later metal-only ECO is compared with them in the same way. ``make
+base-layers-test`` shows the comparison passing on a partition rewritten in
+another order and on one with an added V1 via,
 and failing on one inverter moved by a site, on one inverter swapped for the
 next drive, and on a register file moved by a site.
 
 Patches
 -------
 
-A functional fix after the base layers are frozen is made as a patch on the
-level's release database. The RTL is fixed and synthesized again, and the
-changed registers' fan-in cones, compared with the base netlist's, give the
-gates to add. These are mapped onto the spares of the nearest group and
-written as a list, one edit a line with its reason, in
-``flow/LEVEL/patch.list``:
+The current layouts of both levels are full runs of the repaired RTL through
+the normal flow, which ``make cdec_part bingata_cdec`` builds into
+``build/cdec_part`` and ``build/bingata_cdec``. No patch is applied to them,
+and ``make -j2 signoff`` runs the release flow without a patch stage. The
+tree keeps a patch stage for a functional fix after the base layers are
+frozen. Release 1.4 was made with it, and its release notes give that patch.
+The stage's files (``flow/cdec_part/patch.mk``, ``patch.list``,
+``patch.tcl`` and ``patch_paths.tcl``, ``flow/bingata_cdec/patch.mk`` with
+``make frozen-top``, ``flow/lib/patch.tcl`` and ``eco/base/rtl``) are not
+included by the build or run by CI. They run in a checkout of commit
+0aa371f, where ``make cdec_part bingata_cdec`` builds release 1.3's layouts
+as the base and ``make cdec_part-patch bingata_cdec-patch`` builds the
+patched release on them into ``build/patch``. A fix on the current layouts
+would take the same steps, with the current layouts as its base and
+``eco/base/`` as the digests it must match.
+
+The RTL is fixed and synthesized again, and the changed registers' fan-in
+cones, compared with the base netlist's, give the gates to add. These are
+mapped onto the spares of the nearest group and written as a list,
+one edit a line with its reason, in ``flow/LEVEL/patch.list``:
 
 .. list-table::
    :header-rows: 1
@@ -1096,73 +1117,32 @@ written as a list, one edit a line with its reason, in
      - The pin leaves its net, a tie net included, and joins NET, which is
        made if it is new.
 
-The patch stage reads the level's final database from the same build, which
-a clean checkout builds as release 1.3's base (see Base layers), applies the
-list, takes the wires off every net whose pins changed, and routes those nets
-alone, in the global and the detailed router's incremental modes. It stops on
-any cell added, removed, moved or resized, on a spare connected off its tie
-that the list does not name, on any router violation or wiring fault, and on
-a signal wire in the reserved M6 bands or over the M5 pin columns. A further
-stage reports the worst setup and hold slack through every net of the patch,
-in every mode at both corners.
+The patch stage reads the level's final database from the base build,
+applies the list, takes the wires off every net whose pins changed, and
+routes those nets alone, in the global and the detailed router's incremental
+modes. It stops on any cell added, removed, moved or resized, on a spare
+connected off its tie that the list does not name, on any router violation
+or wiring fault, and on a signal wire in the reserved M6 bands or over the M5
+pin columns. A further stage reports the worst setup and hold slack through
+every net of the patch, in every mode at both corners.
 
-The top is not built again. Its release database, netlists, parasitics and
-stage reports are copied, after a check that the patched partition's abstract
-equals the base's, and its timing, timing views and GDS are made again on the
-patched partition's views and layout. The top's sign-off, flat timing, drop
-and power read the patched partition. ``make cdec_part bingata_cdec`` still
-builds release 1.3's layouts, into ``build/cdec_part`` and
-``build/bingata_cdec``, and ``make cdec_part-patch bingata_cdec-patch`` builds
-the release on them, into ``build/patch``.
+Where only the partition is patched, the top is not built again. Its
+database, netlists, parasitics and stage reports are copied, after a check
+that the patched partition's abstract equals the base's, and its timing,
+timing views and GDS are made again on the patched partition's views and
+layout.
 
-Sign-off compares the patched netlist with the synthesis of the fixed RTL and
-with the RTL, and its frozen check compares each level with its release 1.3
-DEF: ports, pins, pin order, outline, placement, base layers and the clock
-tree at the partition, and the netlist as well at the top. The DEF stands in
-for the database because the sign-off command's database reader refuses the
-router's newer schema. The command refuses a start whose content equals the
-final layout, which the top's must, so ``make frozen-top`` compares the top's
-final DEF with its start instead. ``make base-layers-compare`` holds the
-rebuilt base and the patched GDS of both levels to ``eco/base``, and ``make
-spare-report`` lists the used spares apart from the free ones and fails on a
-used spare that the list does not name.
-
-Release 1.4 takes five spares of the ``part_clock`` group (``g15``) to add
-the four capture registers to the root gate's enable (see Clock gating). The
-capture flops drive only ``QN``, so each NAND gives the OR of two of them. The
-base cone of the enable (``_11546_``) stays as it is and is cut from the
-enable register's ``D``.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 34 42
-
-   * - Spare
-     - Now
-     - Pins moved onto
-   * - ``spare_g15_nand2_0``
-     - ``dispatch_valid`` or ``request_credit``
-     - A ``_01923_`` (``dispatch_valid`` QN), B ``_01973_``
-       (``request_credit`` QN), Y ``patch_port_held_0``
-   * - ``spare_g15_nand2_1``
-     - ``return_credit`` or ``bist_start``
-     - A ``_01897_`` (``return_credit`` QN), B ``_01909_`` (``bist_start``
-       QN), Y ``patch_port_held_1``
-   * - ``spare_g15_nor2_0``
-     - No port register holds a transfer
-     - A ``patch_port_held_0``, B ``patch_port_held_1``, Y
-       ``patch_port_idle``
-   * - ``spare_g15_inv_0``
-     - Base enable cone, inverted
-     - A ``_11546_``, Y ``patch_busy_n``
-   * - ``spare_g15_oai21``
-     - Next enable, the base cone or a port register
-     - A1 ``patch_busy_n``, B ``patch_port_idle``, Y ``patch_enable_next``,
-       A2 stays on ``spare_g15_lo``
-
-The enable register's ``D`` moves from ``_11546_`` to ``patch_enable_next``.
-The patch leaves the group's other ten cells free, and the registers near
-``part_clock`` are within reach of the complete groups ``g05`` and ``g16``.
+Sign-off of a patch compares the patched netlist with the synthesis of the
+fixed RTL and with the RTL. A ``[frozen]`` table compares each level with its
+base DEF: ports, pins, pin order, outline, placement, base layers and the
+clock tree, and the netlist as well at a top that is not patched. The DEF
+stands in for the database because the sign-off command's database reader
+refuses the router's newer schema. The command refuses a start whose content
+equals the final layout, which an unpatched top's must, so ``make
+frozen-top`` compares the top's final DEF with its start byte for byte
+instead. ``make base-layers-compare`` holds the patched GDS of both levels to
+the base digests, and the spare report fails on a used spare that the list
+does not name.
 
 Power
 =====
@@ -1204,10 +1184,11 @@ each partition's measured full-load power, cells and SRAMs together, as
 is missing, because without it the top would pass with most of its load absent.
 ``make macro_power`` writes the figure from the partition's latest sign-off
 report, as its cells' full-load power plus 7.8 mW for its register files
-(17.366 mW in run S15), and refuses a report that did not judge the current
+(17.730 mW in run S16), and refuses a report that did not judge the current
 partition GDS. The own check ``ir_drop`` adds the top's drop at each partition
 copy to the partition's own worst drop, scales the sum to 1.25 times full load
-and holds each rail to 3%. Run S15 gives 2.09% on VDD and 1.63% on VSS, as run S12 did.
+and holds each rail to 3%. It gives FIGURE(S17: ir_drop at 1.25 x full load,
+VDD and VSS).
 
 .. list-table::
    :header-rows: 1
@@ -1222,9 +1203,10 @@ and holds each rail to 3%. Run S15 gives 2.09% on VDD and 1.63% on VSS, as run S
    * - Block
      - about 93 mW, 1.4 W/mm2
 
-The top's sign-off in run S15 measures 115.8 mW at TT on the workload, with
-each partition copy counted at its own 17.366 mW, and the power table gives
-each level's share on the three workloads.
+The top's sign-off measures FIGURE(S17: top sign-off power at TT on the
+workload) at TT on the workload, with each partition copy counted at its own
+17.730 mW, and the power table gives each level's share on the three
+workloads.
 
 Full-load power
 ---------------
@@ -1232,37 +1214,38 @@ Full-load power
 The power table counts each level's cells over the full-load window at TT on
 sign-off's parasitics, and each SRAM and register file at the figure above
 while one of its enables is asserted. ``make power_breakdown`` splits the
-cells' figure by class, by unit and by clock gate. In runs S12 and S15 the block draws
-107.15 mW at full load, of which 39.40 mW are the SRAMs and register files,
-and 0.06 mW the spare cells.
+cells' figure by class, by unit and by clock gate. At full load the block
+draws FIGURE(S17: block full-load power in the power table), of which
+39.40 mW are the SRAMs and register files, and FIGURE(S17: spare cells'
+full-load power) the spare cells.
 
 .. list-table::
    :header-rows: 1
    :widths: 46 18 18 18
 
-   * - Cells at full load, run S12 (mW)
+   * - Cells at full load, run S17 (mW)
      - Top
      - One partition
      - Target
    * - Clock tree, root gates, inferred gates and their copies
-     - 10.75
-     - 2.22
+     - FIGURE(S17: top clock tree and gates)
+     - FIGURE(S17: partition clock tree and gates)
      -
    * - Register clock pins
-     - 3.69
-     - 2.18
+     - FIGURE(S17: top register clock pins)
+     - FIGURE(S17: partition register clock pins)
      -
    * - Registers otherwise, logic and repair cells
-     - 15.38
-     - 4.96
+     - FIGURE(S17: top registers otherwise, logic and repair)
+     - FIGURE(S17: partition registers otherwise, logic and repair)
      -
    * - Spare cells, their flops' clock pins included
-     - 0.02
-     - 0.01
+     - FIGURE(S17: top spare cells)
+     - FIGURE(S17: partition spare cells)
      -
    * - All cells
-     - 29.83
-     - 9.38 (``u_part0``)
+     - FIGURE(S17: top cells)
+     - FIGURE(S17: u_part0 cells)
      - 1.2: top at most 29.0, each partition no higher than in run S5
 
 A register's clock pins are its power with every other pin held. The top's
@@ -1272,13 +1255,12 @@ small at the leaves and its gate copies clock up to 24 flops each. The top's
 load; its entry, slot and fill registers only when written. The return skid
 register is loaded only when the output register can't take a beat, so it
 stays idle while the return flows. Release 1.2's targets of 105.0 mW for the
-block and 29.0 mW for the top's cells are missed by 2.15 and 0.83 mW in run
-S12 (1.51 and 0.66 mW in run S10, 2.01 and 1.16 mW in run S9). Release 1.3
-asked for no more than run S10's 106.51 mW and the spares' 0.06 mW, and
-misses it by 0.58 mW: each partition's cells draw 0.11 to 0.13 mW more than in
-run S10 and the top's tree 0.32 mW more, in layouts that the fixed groups
-moved. The top's cells move by up to 1.7 mW between layouts that differ only
-in the partition's views, through the wire and buffers of the top's clock
+block and 29.0 mW for the top's cells, and release 1.3's bound of 106.57 mW
+(run S10's 106.51 mW and the spares' 0.06 mW), were missed in runs S12, S15
+and S16, whose power tables give 107.15, 107.15 and 107.01 mW for the block
+and 29.83, 29.83 and 29.61 mW for the top's cells. The top's cells move by
+up to 1.7 mW between layouts that differ only in the partition's views,
+through the wire and buffers of the top's clock
 tree (runs T23, T26 and T28 against T29, and T31 to T37).
 
 Clock gating
@@ -1352,13 +1334,14 @@ by which time the unit that the transfer made busy has raised ``busy``. A
 partition therefore takes a transfer at the same edges whether its gate was
 open or closed, and its wake costs no cycle at the ports.
 
-Up to release 1.3 the enable of ``part_clock`` took the pins and ``busy`` but
-not the capture registers. A unit that a captured transfer makes busy raises
-its busy signal at the edge that takes the transfer, which is too late for
-that edge's enable, so the next edge was stopped and the unit lost a cycle.
-The table gives the effect on each pin that ``part_clock`` captures on the
-ungated clock. Release 1.4 adds the four capture registers to the enable, in
-a metal-only patch on release 1.3's spare cells (see Patches).
+For this the enable of ``part_clock`` takes the four capture registers as
+well as the pins and ``busy``. A unit that a captured transfer makes busy
+raises its busy signal at the edge that takes the transfer, which is too late
+for that edge's enable. Without the capture registers the next edge would be
+stopped and the unit would lose a cycle. Releases up to 1.3 had this fault,
+and release 1.4 mended it with a patch on spare cells (see Patches). The
+table gives, for each pin that ``part_clock`` captures on the ungated clock,
+what would happen without its capture register in the enable.
 
 .. list-table::
    :header-rows: 1
@@ -1366,25 +1349,25 @@ a metal-only patch on release 1.3's spare cells (see Patches).
 
    * - Pin
      - Capture register
-     - Lost an edge
-     - Effect up to release 1.3
+     - Edge lost without it
+     - Effect without it
    * - ``disp_valid``
      - ``dispatch_valid``
      - yes
-     - ``part_fetch`` took the dispatch at the first gated edge and raised
-       ``busy`` there, so the next edge was stopped and the first sector
-       request left one cycle later than from an open partition.
+     - ``part_fetch`` takes the dispatch at the first gated edge and raises
+       ``busy`` there, so the next edge is stopped and the first sector
+       request leaves one cycle later than from an open partition.
    * - ``mbist_start``
      - ``bist_start``
      - yes
-     - ``part_mbist`` set ``running`` at the first gated edge, so the next
-       edge was stopped and the first March step came one cycle late. A BIST
+     - ``part_mbist`` sets ``running`` at the first gated edge, so the next
+       edge is stopped and the first March step comes one cycle late. A BIST
        run is seen only through the TAP, and its length has no bound there.
    * - ``preq_credit``
      - ``request_credit``
      - no
      - ``part_fetch`` counts the credit at the first gated edge. A request
-       that waits for a credit keeps ``busy`` high, so no work waited for the
+       that waits for a credit keeps ``busy`` high, so no work waits for the
        next edge.
    * - ``ret_credit``
      - ``return_credit``
@@ -1392,15 +1375,13 @@ a metal-only patch on release 1.3's spare cells (see Patches).
      - ``part_tile_buf`` counts the credit at the first gated edge, and a
        word that waits for a credit keeps ``busy`` high.
 
-The fix costs one more open edge for each credit pulse that reaches an
-otherwise idle partition, since the capture register now holds the gate open
-for the edge after the one that counts it. A dispatch or a BIST start needs
-that edge anyway. An idle block receives no transfer, so idle power does not
-change. In the one-partition run the credits of the busy partition arrive
-while it is busy, apart from the few that return after its last request and
-its last pixel. The power table of run S15 equals run S12's at its two
-decimals: 9.32 mW for the busy partition and 0.10 mW for each idle one in
-the one-partition run, and 0.10 mW for each partition in idle.
+The capture registers cost one more open edge for each credit pulse that
+reaches an otherwise idle partition, since the capture register holds the
+gate open for the edge after the one that counts it. A dispatch or a BIST
+start needs that edge anyway. An idle block receives no transfer, so idle
+power does not change. In the one-partition run the credits of the busy
+partition arrive while it is busy, apart from the few that return after its
+last request and its last pixel.
 
 A single request into an idle block shows these costs at the ports. The
 figures below count ``clk`` cycles between the edges at which the two
@@ -1439,12 +1420,11 @@ the time the request reaches it.
      - 10
      - ``clear_expand`` 1, ``ret_merge`` 1
 
-Up to release 1.3 the two compressed and raw rows read 15, with a cycle for
-the partition's lost edge. A gate of ``meta_cache``, ``dispatch``,
-``clear_expand``, ``mem_req`` or ``ret_merge`` that stays open after its unit
-is idle shortens one of these figures by a cycle. The idle_wake and
-idle_power runs time every such request against them, so the bench fails on
-one of these gates that closes later than stated here. The gates of
+A gate of ``meta_cache``, ``dispatch``, ``clear_expand``, ``mem_req`` or
+``ret_merge`` that stays open after its unit is idle shortens one of these
+figures by a cycle. The idle_wake and idle_power runs time every such request
+against them, so the bench fails on one of these gates that closes later than
+stated here. The gates of
 ``mem_ret``, of the fill and pixel slices and of the partitions open ahead of
 their work, so a wake costs no cycle at the ports, and the ``mbist`` gate is
 seen only through the TAP. The bench cannot see whether these five kinds of
@@ -1528,18 +1508,21 @@ reference model's expected tiles. You select a run with the plusarg
        header fetch per request.
    * - reset_core
      - ``rst_n`` alone in mid-traffic with one partition idle and one
-       decoding, then clear and compressed requests in the first cycle that
-       ``tile_req_ready`` allows.
+       decoding, and with a register write in flight as it falls, then clear
+       and compressed requests in the first cycle that ``tile_req_ready``
+       allows.
    * - reset_cfg
-     - ``cfg_rst_n`` alone in mid-traffic and ``trst_n`` alone, each followed
-       by an access in the first cycle after release.
+     - ``cfg_rst_n`` alone in mid-traffic, with register writes around it,
+       and ``trst_n`` alone, each followed by an access in the first cycle
+       after release.
    * - idle_wake
      - Single requests after long idle spells, to an idle top and to each
        idle partition, each timed against the wake figures under Clock
        gating.
    * - mbist_tap
      - IDCODE read through the TAP, and a BIST run started and its status
-       read.
+       read, also with ``tck`` stopped after the Update-DR of the start and
+       with a capture right after it.
    * - one_partition
      - ``PART_ENABLE`` = 0001 with maximum-width tiles, for the one-partition
        power ratio.
@@ -1547,6 +1530,14 @@ reference model's expected tiles. You select a run with the plusarg
      - The block idle after configuration, for the idle power ratio. After
        the window a header hit, and a miss after ``INVALIDATE``, are timed
        against the wake figures.
+   * - late_fill
+     - Tiles back to back to one partition, the first stating more sectors
+       than its fields reach, with those sectors returned late, so that a
+       later tile's sector is due for a ring slot that still waits. Every
+       stated sector must be requested exactly once and every tile decode
+       from its own sectors. The run ends with misses to 20 header sectors
+       held in the fabric, of which exactly 16 must be fetched together
+       before lookups wait.
 
 The bench also asserts that no handshake completes while its domain is in
 reset, that no control output is unknown after reset, and the protocol rules
@@ -1555,21 +1546,13 @@ of the interface specification.
 Mutants that change no output
 -----------------------------
 
-Eight mutants of the sign-off command's draws survive the bench: 7, 97, 105
-and 107, as in runs S3, S5, S8, S9, S10 and S12, 14 and 103, which hold a
-partition's gate open, and at the top 25, which holds a partition's pixel
-gate open, and 104, in the miss table's returned flags (both from run S16,
-on the 16-entry miss table). None of them changes an output under any input
-sequence that the interface allows, but the command's proof did not decide
-them, so they stay counted as survivors. The reasons follow from the RTL, and
-no run of the bench is meant to catch them.
-
-Up to release 1.3 the bench caught 14 and 103, because an open partition gate
-kept the edge that a closed one lost on a wake, and the idle_wake and
-idle_power runs timed that edge. Since the fix a partition takes a transfer
-at the same edges with its gate open or closed, so a gate that stays open
-costs only idle power, which the power ratio check measures and the bench
-cannot see.
+Eight mutants of the sign-off command's draws survive the bench: 7, 14, 97,
+103 and 105 in the partition, and 25, 104 and 107 at the top.
+Mutants 14 and 103 hold a partition's gate open, and 25 a partition's pixel
+gate. None of them changes an output under any input sequence that the
+interface allows, but the command's proof did not decide them, so they stay
+counted as survivors. The reasons follow from the RTL, and no run of the
+bench is meant to catch them.
 
 .. list-table::
    :header-rows: 1
@@ -1672,6 +1655,10 @@ The project's own checks cover what the sign-off command does not measure:
    * - floorplan_check
      - Partition utilization and aspect, top channel widths, keep-outs, pin
        sides, macro orientation, chains and routing layers
+   * - tap_status
+     - The TAP's BIST status crossing at core clock periods faster and
+       slower than ``tck``: the fail bits are settled at ``tck`` for two
+       edges before done rises there
 
 Sign-off covers timing in all modes at both corners, equivalence, clock
 crossings, the power grid, static IR drop and the layout checks at each level.
