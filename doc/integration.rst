@@ -2,7 +2,7 @@
 Integration notes
 =================
 
-``bingata_cdec`` is a hard block of 287.28 x 250.56 um in the ASAP7 PDK. It
+``bingata_cdec`` is a hard block of 289.01 x 250.56 um in the ASAP7 PDK. It
 holds four copies of the hardened partition ``cdec_part`` in a 2 x 2 array, the
 three metadata SRAMs in its west column and its own logic in bands next to its
 pins. It routes signals on M1 to M7 and carries its supply on an M8 and M9 mesh
@@ -12,7 +12,8 @@ behaviour at the ports and registers is given in the interface specification,
 and these notes add what you need to place, time, power and test the block.
 
 ``make handoff`` collects the views of both levels in ``build/handoff`` (see
-Views). Figures below come from run S12, the release run of release 1.3.
+Views). The views are full layouts of both levels from the current RTL, and
+each figure below names the run that made it.
 
 Pins
 ====
@@ -36,53 +37,53 @@ its edge, measured from the lower left corner of the block in its abstract.
      - ``tile_req_valid``, ``tile_req_ready``, ``tile_req_data[63:0]``
      - north
      - M5
-     - x 38.4 to 283.0
+     - FIGURE(S17: x span of the tile request pins)
      - in 450 ps, out 500 ps, 4 fF
    * - Tile return
      - ``tile_ret_valid``, ``tile_ret_ready``, ``tile_ret_data[511:0]``,
        ``tile_ret_tag[15:0]``, ``tile_ret_quad[3:0]``
      - north
      - M5
-     - x 53.0 to 263.8
+     - FIGURE(S17: x span of the tile return pins)
      - in 450 ps, out 500 ps, 4 fF
    * - Memory request
      - ``mem_req_valid``, ``mem_req_ready``, ``mem_req_addr[31:0]``,
        ``mem_req_id[7:0]``
      - south
      - M5
-     - x 50.7 to 96.0
+     - FIGURE(S17: x span of the memory request pins)
      - in 610 ps, out 555 ps, 10 fF
    * - Memory return
      - ``mem_ret_valid``, ``mem_ret_data[511:0]``, ``mem_ret_id[7:0]``,
        ``mem_ret_credit``
      - south
      - M5
-     - x 38.4 to 254.6
+     - FIGURE(S17: x span of the memory return pins)
      - in 610 ps, out 555 ps, 10 fF
    * - Register port
      - ``cfg_clk``, ``cfg_rst_n``, ``cfg_req``, ``cfg_ack``, ``cfg_write``,
        ``cfg_addr[5:0]``, ``cfg_wdata[31:0]``, ``cfg_rdata[31:0]``
      - west
      - M4
-     - y 170.5 to 224.2
+     - FIGURE(S17: y span of the register port pins)
      - 2.0 ns in and out, 10 fF
    * - TAP
      - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``
      - west
      - M4
-     - y 119.4 to 120.9
+     - FIGURE(S17: y span of the TAP pins)
      - 2.0 ns after the falling edge of ``tck`` in, 2.0 ns out, 10 fF
    * - Scan and test
      - ``scan_in[16:0]``, ``scan_out[16:0]``, ``scan_en``, ``test_mode``
      - west
      - M4
-     - y 0.7 to 220.0
+     - FIGURE(S17: y span of the scan and test pins)
      - 4.0 ns in and out in shift mode, 10 fF
    * - Core clock and reset
      - ``clk``, ``rst_n``
      - west
      - M4
-     - y 151.6, 138.6
+     - FIGURE(S17: y of clk and rst_n)
      -
 
 The budgets are those of the interface specification (Port timing), with a
@@ -113,27 +114,27 @@ fetch after ``rst_n``, and tile traffic runs without it.
    * - Clock
      - Period
      - Domain
-     - Insertion to the registers, SS / FF (run S12)
+     - Mean insertion to the registers, SS / FF (run S17)
    * - ``clk``
      - 1111 ps in func and mbist, 10 ns in shift
      - core
-     - 317.0 / 215.1 ps (mean)
+     - FIGURE(S17: mean clk insertion at SS and FF)
    * - ``cfg_clk``
      - 5 ns in func and mbist, 10 ns in shift
      - register port
-     - 167.6 / 108.1 ps (mean)
+     - FIGURE(S17: mean cfg_clk insertion at SS and FF)
    * - ``tck``
      - 20 ns in every mode
      - TAP
-     - 133.8 / 87.1 ps (mean)
+     - FIGURE(S17: mean tck insertion at SS and FF)
 
 The block was timed with 30 ps of setup and 8 ps of hold uncertainty on every
 clock and 5% OCV. Because the port budgets are taken at the registers, the
 color cache and the fabric must be clocked at the same moment as the block's
-registers. Your tree must therefore deliver ``clk`` to the block's pin about
-317 ps at SS (215 ps at FF) ahead of the neighbouring flops. The partitions'
-flops inside the block stand a designed 35 ps behind the block's other
-registers at FF (48 ps at SS), and no port of the block reaches them. The Liberty
+registers. Your tree must therefore deliver ``clk`` to the block's pin ahead
+of the neighbouring flops by its mean insertion in the table. The
+partitions' flops inside the block stand a designed 35 ps behind the block's
+other registers at FF, and no port of the block reaches them. The Liberty
 views count all of this into every arc from ``clk``, so a chip-level timing
 run on them shows the result directly.
 
@@ -200,9 +201,10 @@ Test access
 The block has 17 scan chains, each from ``scan_in[n]`` to ``scan_out[n]``.
 Chain 4p + c (p and c from 0 to 3) runs on ``clk`` through a segment of top
 flops and then through chain c of partition p. Chain 16 holds the ``cfg_clk``
-flops alone. Chains 1, 3, 9 and 10 shift their data out inverted. The lengths
-below are from the chain report of run S12 (``reports/scan_chains.rpt``) and the
-scan shift check on its netlists. The spare flops are on no chain.
+flops alone. Some chains shift their data out inverted (FIGURE(S17: chains
+that shift out inverted)). The lengths below are from the chain report
+(``reports/scan_chains.rpt``) and the scan shift check on the final
+netlists. The spare flops are on no chain.
 
 .. list-table::
    :header-rows: 1
@@ -215,18 +217,16 @@ scan shift check on its netlists. The spare flops are on no chain.
      - Length
    * - 0 to 15
      - ``clk``
-     - 1,360 or 1,361 flops
-     - 1,256 flops
-     - 2,616 or 2,617 flops
+     - FIGURE(S17: top segment length of chains 0 to 15)
+     - FIGURE(S17: partition chain length)
+     - FIGURE(S17: length of chains 0 to 15)
    * - 16
      - ``cfg_clk``
-     - 624 flops
+     - FIGURE(S17: length of chain 16)
      -
-     - 624 flops
+     - FIGURE(S17: length of chain 16)
 
-A full load of the longest chain takes 2,617 shift cycles, or 26.2 us at
-10 ns. TAP flops, reset synchronizers and the port transfer flops are not
-scanned.
+TAP flops, reset synchronizers and the port transfer flops are not scanned.
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register:
 
@@ -252,35 +252,40 @@ at ``clk`` with March C-. A run takes 2,560 ``clk`` cycles for the 256-word
 SRAMs and is followed by a metadata invalidation. Start it with an Update-DR of
 the MBIST register with bit 0 set, only while ``STATUS.IDLE`` is 1 and no
 memory return is outstanding, send no tile request from that read until the
-run has ended, and read its done and fail bits by Capture-DR.
-The bits are given in the interface specification (JTAG TAP).
+run has ended, and read its done and fail bits by Capture-DR. The start and
+an instruction load take effect on the falling edge of ``tck`` in Update-DR
+and Update-IR, so ``tck`` may stop low after either. Done reads 0 from the
+Update-DR of the start until the new run ends, and the fail bits are valid
+only while done reads 1. A start that is in flight when ``rst_n`` asserts is
+dropped, and ``rst_n`` never starts a run. The bits are given in the
+interface specification (JTAG TAP).
 
 Power
 =====
 
 The block has one supply (``VDD`` and ``VSS``), characterized at 0.63 V (SS),
-0.70 V (TT) and 0.77 V (FF). Its supply pins are the M9 straps, which run north to south over the full height,
-1.5 um wide, one strap of each net every 5 um. VDD straps are centred at
-x = 3.934 + 5k um and VSS straps at x = 1.434 + 5k um, 56 of each.
-In the DEF
+0.70 V (TT) and 0.77 V (FF). Its supply pins are the M9 straps, which run
+north to south over the full height, 1.5 um wide, one strap of each net every
+5 um. VDD straps are centred at x = 3.934 + 5k um and VSS straps at
+x = 1.434 + 5k um (FIGURE(S17: number of M9 straps of each net)). In the DEF
 the supply pins are only short stubs at the die edge, and the abstract carries
 the whole straps.
 
 The grid was designed and its drop judged for bumps on a 50 um grid, centred on
 the block, with VDD and VSS alternating and a 16 um footprint that covers
 three straps of its own net. The bump feed points in the top's sign-off
-configuration follow this plan.
+configuration follow this plan, taken from the layout of run P22.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 16 17 17 17 17
 
    * - Bump row (y, um)
-     - x = 43.64
-     - x = 93.64
-     - x = 143.64
-     - x = 193.64
-     - x = 243.64
+     - x = 44.505
+     - x = 94.505
+     - x = 144.505
+     - x = 194.505
+     - x = 244.505
    * - 225.28
      - VDD
      - VSS
@@ -313,12 +318,14 @@ configuration follow this plan.
      - VDD
 
 If your bumps lie elsewhere, the top's drop must be run again with their
-positions. Full-load power in the top's sign-off (run S12, typical corner, the
-workload run of the testbench) is 115.8 mW, with each partition copy counted at
-its own measured 17.365 mW. This is an estimate, because the SRAMs have a typical
-view only. Idle draws 2.6% and one busy partition 32.9% of the full-load cell
-power of 67.8 mW (own check, run S12). The power table in ``doc/`` splits these
-figures by level and workload.
+positions. Full-load power in the top's sign-off (typical corner, the workload
+run of the testbench) is FIGURE(S17: top sign-off full-load power), with each
+partition copy counted at its own measured 17.730 mW (run S16). This is an
+estimate, because the SRAMs have a typical view only. Idle draws
+FIGURE(S17: idle share of full-load cell power) and one busy partition
+FIGURE(S17: one-partition share of full-load cell power) of the full-load
+cell power of FIGURE(S17: full-load cell power, power_ratio check). The power
+table splits these figures by level and workload.
 
 The static drop may reach 3% at 1.25 times full-load power, which is 2.4% at
 full load. The drops of the two levels add, so the limit is split between them:
@@ -332,13 +339,14 @@ full load. The drops of the two levels add, so the limit is split between them:
      - Measured, VDD / VSS
    * - ``bingata_cdec``, bumps to the partition's M6 pins
      - 2.0%
-     - 1.48% / 1.13% (run S12)
+     - FIGURE(S17: top drop, VDD and VSS)
    * - ``cdec_part``, M6 pins to the cells
      - 0.4%
-     - 0.189% / 0.172% (run S12)
+     - FIGURE(S17: partition drop, VDD and VSS)
    * - Both levels together
      - 2.4%
-     - 2.09% / 1.63% at 1.25 times full load, against 3% (run S12)
+     - FIGURE(S17: ir_drop of both levels, VDD and VSS) at 1.25 times full
+       load, against 3%
 
 Views
 =====
@@ -414,48 +422,16 @@ specification describes under Spare cells. The views carry them as follows.
        clock pins among the partition's leaf loads.
 
 The top's GDS holds each partition's GDS, spares included, and the top's
-netlist reads the partition by its netlist of the same release.
+netlist reads the partition by its netlist of the same build. Both levels are
+full layouts of the current RTL, with no patch applied, so every spare of
+both levels is free.
 
-Release 1.4 is release 1.3's layout of both levels with a metal-only patch in
-the partition (the specification, Patches). Five spares of the partition's
-``g15`` group are in use: ``spare_g15_nand2_0``, ``spare_g15_nand2_1``,
-``spare_g15_nor2_0``, ``spare_g15_inv_0`` and ``spare_g15_oai21``, on the new
-nets ``patch_port_held_0``, ``patch_port_held_1``, ``patch_port_idle``,
-``patch_busy_n`` and ``patch_enable_next``. The partition's views show the
-patch as follows.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - View
-     - Against release 1.3
-   * - ``cdec_part.gds``
-     - New wires and vias on the 12 nets of the patch, V1 to V5 and M2 to M6,
-       outside the reserved M6 bands. The base layers equal ``eco/base``.
-   * - ``cdec_part.v``, ``cdec_part_*.spef``
-     - The five spares connected as the patch lists, and the new and rerouted
-       nets
-   * - ``cdec_part.lef``
-     - The same file: its pins and blockages are release 1.3's
-   * - ``cdec_part_*.lib``
-     - Written again from the patched layout. The arcs of ``disp_valid``,
-       ``preq_credit``, ``ret_credit`` and ``mbist_start``, which reach the
-       gate's enable register through two more gates, move by up to 55 ps
-       at SS and 26 ps at FF. Every other arc moves by under 0.5 ps, and
-       the templates are numbered anew (run S15).
-
-The top's own layout, netlist and parasitics are release 1.3's. Its GDS is
-merged again with the patched partition's, and its timing views are written
-again from the patched partition's views. Each copy of the partition holds
-the patch.
-
-``eco/base/`` holds the base-layer digest of each level's GDS of release 1.3,
-written by ``make base-layers``. An ECO's GDS must match it on every base
-layer: ``make base-layers-compare`` compares the rebuilt base and the patched
-GDS of both levels with it. A digest that
-differs names the layer, and any change to a cell's place or cell, to fill or
-to a macro's place fails it.
+``eco/base/`` holds the base-layer digest of each level's current GDS (the
+partition from run P21, the top from run P22), written by ``make
+base-layers``. ``make base-layers-compare`` compares the GDS of each level in
+the build with it, and a later metal-only ECO's GDS must match it on every
+base layer. A digest that differs names the layer, and any change to a cell's
+place or cell, to fill or to a macro's place fails it.
 
 Memories
 ========
@@ -490,32 +466,31 @@ derate them by 10% each way.
 Known weaknesses
 ================
 
-The block is not signed off. The partition passes its sign-off (run S12), and
-the top's verdict is open (run S12) with one item listed in the pending file of
-the sign-off configuration:
-
-- DRC at the top found 533 M4.W.3 markers, all over the register files inside
-  the partition copies. There the sign-off command reads the register files as
-  empty cells, while the partition's own run, which fills them, passes DRC on
-  the same GDS. The project's own check ``nested_markers`` stands in and
-  places every marker over a register file. The deck samples windows (151 of
-  754 at the top, 36 of 96 in the partition), and two more draws at the top
-  (628 and 623 markers) found the same rule only. Windows that no draw took
-  were not checked.
+The block is not signed off. The partition passes its sign-off (run S16). The
+top's current layout has the verdict FIGURE(S17: top sign-off verdict and
+its open items), and the pending file of the sign-off configuration lists
+each miss with its figure. In runs S12 and S15 the top's DRC found 533
+M4.W.3 markers, all over the register files inside the partition copies.
+There the sign-off command reads the register files as empty cells, while the
+partition's own run, which fills them, passes DRC on the same GDS. The
+project's own check ``nested_markers`` stands in and places every marker over
+a register file. The deck samples windows, and windows that no draw took are
+not checked.
 
 The other weaknesses that matter to you:
 
-- Hold is thin. The partition has +7.5 ps and the top +6.4 ps at FF at
-  sign-off, and flat timing across the hierarchy reads +6.2 ps at FF (run
-  S12).
+- Hold is thin. The partition has +8.3 ps at FF at sign-off (run S16), the
+  top FIGURE(S17: top hold slack at FF at sign-off), and flat timing across
+  the hierarchy reads FIGURE(S17: flat timing hold slack at FF).
 - The return credit loop has no slack, so a quad that waits a cycle for its
   grant costs its partition a cycle of throughput.
-- The top holds 44,380 cells after synthesis, against 16,000 planned, and
-  52,767 in its final layout, of which 780 are spares and 1,218 hold cells.
-- Full-load power is 107.15 mW (run S12), over release 1.2's 105.0 mW and
-  over release 1.3's bound of release 1.2.2's 106.51 mW and the spares' own
-  0.06 mW.
+- The top holds 46,906 cells after synthesis (run S16), against 16,000
+  planned, and FIGURE(S17: top cells in the final layout, with its spares
+  and hold cells) in its final layout.
+- Full-load power is FIGURE(S17: block full-load power in the power table),
+  and it was over release 1.2's 105.0 mW and release 1.3's bound of
+  106.57 mW in runs S12, S15 and S16 (107.15, 107.15 and 107.01 mW).
 - Some mutants survive the testbench, within the sign-off bars. The
-  specification lists release 1.4's six survivors with the reason for each.
+  specification lists the eight survivors with the reason for each.
 - Timing with the SRAMs and the power that includes them are estimates, because
   the kit's SRAM views are typical only.
