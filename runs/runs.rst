@@ -925,3 +925,36 @@ in the last column says what the run decided.
      - n/a
      - 12,257 (top)
      - s16_repairs.rst
+   * - P21
+     - e19c5aa
+     - both
+     - final layouts and views of the repaired RTL (working build; base-layer digests)
+     - +56.2 / +120.1
+     - 0
+     - +11.0 / +10.1
+     - 0
+     - 0
+     - 3,259 / -
+     - s17_release.rst
+   * - P22
+     - f40b419
+     - both
+     - final layouts with the top's buffer_far ECO and 51% bands (working build)
+     - +56.2 / +120.0
+     - 0
+     - +11.0 / +10.0
+     - 0
+     - 0
+     - 3,259 / 12,334
+     - s17_release.rst
+   * - S17
+     - ed76df5
+     - both
+     - make signoff, clean checkout (release 1.5); partition PASS, top OPEN (DRC tool row)
+     - +77.1 / +133.8 (sign-off)
+     - 0
+     - +8.3 / +7.4 (sign-off)
+     - 0
+     - 0
+     - 3,259 / 12,334
+     - s17_release.rst

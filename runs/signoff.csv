@@ -4,19 +4,19 @@ bingata_cdec,bench_return_gbps,57.61
 bingata_cdec,bench_tile_gap_cycles,0
 bingata_cdec,bench_window_end_ns,9950.73
 bingata_cdec,bench_window_start_ns,6534.67
-bingata_cdec,cell_area_um2,12257.5
-bingata_cdec,core_area_um2,69965.3
-bingata_cdec,die_area_um2,73038.1
+bingata_cdec,cell_area_um2,12333.7
+bingata_cdec,core_area_um2,69356.9
+bingata_cdec,die_area_um2,72413.8
 bingata_cdec,excepted_endpoints,3474
 bingata_cdec,exceptions,8
-bingata_cdec,hold_slack_ns,0.007365
+bingata_cdec,hold_slack_ns,0.007429
 bingata_cdec,max_delays_ns,16.111
 bingata_cdec,period_ns,1.111
-bingata_cdec,power_mw,117.489
-bingata_cdec,setup_slack_ns,0.129884
+bingata_cdec,power_mw,119.25
+bingata_cdec,setup_slack_ns,0.133754
 bingata_cdec,synth_cells,46906
 bingata_cdec,timed_endpoints,150504
-bingata_cdec,wire_length_um,834414
+bingata_cdec,wire_length_um,829601
 cdec_part,bench_first_quad_cycles,26
 cdec_part,bench_return_gbps,57.61
 cdec_part,bench_tile_gap_cycles,0
