@@ -304,7 +304,7 @@ The left-neighbor loop (predict, then add the residual) closes in one cycle.
 With more than one context the next tile's front end works while the current
 tile's last pixels decode, so no gap opens between tiles. With the three
 contexts of ``cdec_part`` the latency run measures a gap of 0 cycles (run
-S16).
+S17).
 
 Clocks, resets and modes
 ========================
@@ -400,9 +400,9 @@ built, which can leave a flop far from its leaf buffer. Sign-off read up to
 82 ps of clock slew at TT on such flops against its limit of 60 ps (runs S11
 and S16). The routed top therefore takes a scripted ECO that gives every
 enable flop more than 40 um from its clock driver a buffer of its own at its
-clock pin. In the current top layout these are six flops, ``clock_on[1]`` to
-``clock_on[5]`` and ``clock_on[8]``, 50 to 107 um from their drivers, and
-the registers' clock-pin slew at TT is then 56.6 ps at most (run P22).
+clock pin. In the top layout of run S17 these are six flops, ``clock_on[1]``
+to ``clock_on[5]`` and ``clock_on[8]``, 49.7 to 106.5 um from their drivers,
+and the registers' clock-pin slew at TT is then 56.6 ps at most at sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -412,19 +412,21 @@ the registers' clock-pin slew at TT is then 56.6 ps at most (run P22).
      - ``cdec_part``
      - ``bingata_cdec``
    * - Mean ``clk`` insertion at the registers, SS / FF
-     - FIGURE(S17: partition mean clk insertion at SS and FF, timing views)
-     - FIGURE(S17: top mean clk insertion at the registers at SS and FF)
+     - 158.7 / 109.9 ps in the timing views, 154.5 / 98.4 ps at sign-off
+     - 348.3 / 236.0 ps
    * - Partition flops behind the top's register mean, SS / FF
      - -
-     - FIGURE(S17: designed partition lag at SS from the formula above) /
-       35.0 ps designed
+     - 41.7 / 35.0 ps designed
    * - Clock gate copies
-     - FIGURE(S17: partition clock gate copies)
-     - FIGURE(S17: top clock gate copies)
+     - 253
+     - 1,011
    * - Clock buffers (``make added-cells``)
-     - FIGURE(S17: partition clock buffers, those for register files apart)
-     - FIGURE(S17: top clock buffers, those for SRAMs apart), and 6 ECO
-       buffers at enable flops
+     - 88 (12 for register files)
+     - 1,217 (3 for SRAMs), and 6 ECO buffers at enable flops
+
+Both insertions at SS are over the limits that release 1.1 set, 330 ps for
+the top's registers and 150 ps inside the partition, so these limits are
+missed in run S17.
 
 The memory return register (``mem_ret.beat_data``) gets no designed skew. Its
 hold from the ``mem_ret`` ports costs about 43 ps at FF, two delay cells an
@@ -743,15 +745,14 @@ Macro areas are taken from the kit's abstracts.
      - Macros
      - Outline
    * - ``cdec_part``
-     - 16,797 (run S16), 3,259 um2 in the final layout of run S16
+     - 16,797, and 3,259 um2 in the final layout (run S17)
      - 1,498 um2 (4 x 8.36 x 28.0 um, 2 x 8.36 x 33.6 um)
      - core 8,820 um2, 115.0 x 76.7 um (1.5 to 1), die 117.2 x 78.8 um,
-       FIGURE(S17: partition utilization in the final layout, spares
-       included, from the design_targets check)
+       53.9% used in the final layout of run S17, spares included
    * - ``bingata_cdec`` logic
-     - 46,906 (run S16)
+     - 46,906 (run S17)
      - 3,511 um2 (2 x 16.72 x 84 um, 16.72 x 42 um)
-     - die 289.01 x 250.56 um, 72,413 um2 (run P22)
+     - die 289.01 x 250.56 um, 72,414 um2 (run S17)
 
 The partition's core is sized from its synthesized area with every flop
 counted at its scan flop's size, plus 6% for the clock tree, hold repair and
@@ -772,27 +773,29 @@ top's synthesized netlist must stay under 48,000 cells, 1.5 times the
 
 Layout adds cells for the clock trees, hold and setup repair, port buffers
 and the spare groups. ``make added-cells`` counts them by class from the
-final netlists, the spares apart.
+final netlists, the spares apart. The table gives run S17.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 16 16 48
 
    * - Level
-     - After synthesis (run S16)
+     - After synthesis
      - Final layout
      - Added by layout
    * - ``cdec_part``
      - 16,797
-     - FIGURE(S17: partition cells in the final layout) and 270 spares
-     - FIGURE(S17: partition cells added by class, make added-cells)
+     - 18,275 and 270 spares
+     - 463 hold, 88 clock tree, 253 clock gate copies, 371 setup repair,
+       319 design rule, 406 other, 270 spares
    * - ``bingata_cdec``
      - 46,906
-     - FIGURE(S17: top cells in the final layout) and 780 spares
-     - FIGURE(S17: top cells added by class, make added-cells)
+     - 54,657 and 780 spares
+     - 1,280 hold, 1,217 clock tree, 1,011 clock gate copies, 2,477 setup
+       repair, 424 scan enable tree, 2,113 design rule, 622 other, 780 spares
    * - Block, four partitions and the top
      - 114,094
-     - FIGURE(S17: block cells in the final layout) and 1,860 spares
+     - 127,757 and 1,860 spares
      -
 
 The block is larger than the 104,000 cells of the plan (four partitions of
@@ -808,7 +811,7 @@ of them a second or third cell on an input port (run S8 against S9).
 
 The die follows from the partition array and three bands of top logic around
 it. Synthesis gives each band's cell area, and cells fill 51% of each band
-(run P22):
+(run S17):
 
 .. list-table::
    :header-rows: 1
@@ -823,17 +826,17 @@ it. Synthesis gives each band's cell area, and cells fill 51% of each band
      - 245 x 170 um
    * - West column
      - the three ``meta_cache`` macros stacked, 218 um with their spacing,
-       and the west logic beside them
-     - FIGURE(S17: west column width and its cell area)
+       and 1,930 um2 of west logic beside them
+     - 34.56 um
    * - North band
      - the return logic over 247 um, rounded up to the 2.16 um grid
      - 25.9 um
    * - South band
-     - FIGURE(S17: south band cell area at synthesis) of request and return
+     - 6,030 um2 of request and return
        logic over 247 um, rounded up to the 2.16 um grid
      - 49.68 um
    * - Die
-     - core FIGURE(S17: top core width) x 246.24 um, with edge margins
+     - core 281.66 x 246.24 um, with edge margins
      - 289.01 x 250.56 um
 
 Floorplan
@@ -971,14 +974,14 @@ take from placement (1.52 um2 a group) stays under 0.4% of each core.
      - 15 on a 5 x 3 lattice over the core, 3 at ``part_clock``,
        ``part_fetch`` and ``part_ctx``
      - 270
-     - FIGURE(S17: partition spare share of placed cells)
+     - 1.46% of 18,545 (run S17)
      - 30 / 22 um
    * - ``bingata_cdec``
      - 45 on lattices over the bands and channels, 7 by the control of
        ``clock_ctrl``, ``dispatch``, ``mem_req``, ``mem_ret``, ``ret_merge``
        and ``meta_cache``
      - 780
-     - FIGURE(S17: top spare share of placed cells)
+     - 1.41% of 55,437 (run S17)
      - 35 / 26 um
 
 A lattice point stands at the middle of each cell of an even grid over its
@@ -1006,16 +1009,16 @@ lies half a pitch away in each direction: 11.5 + 12.8 um in the partition and
      - ``bingata_cdec``
    * - Registers, farthest
      - 30 / 35 um
-     - FIGURE(S17: partition, farthest register)
-     - FIGURE(S17: top, farthest register)
+     - 25.9 um
+     - 28.5 um
    * - Registers, 95%
      - 22 / 26 um
-     - FIGURE(S17: partition, 95% of registers)
-     - FIGURE(S17: top, 95% of registers)
+     - 18.7 um
+     - 22.8 um
    * - Root gates, farthest
      - 30 / 35 um
-     - FIGURE(S17: partition, farthest root gate)
-     - FIGURE(S17: top, farthest root gate)
+     - 5.9 um
+     - 22.5 um
 
 A group with a spare in use no longer counts as complete.
 
@@ -1184,11 +1187,11 @@ each partition's measured full-load power, cells and SRAMs together, as
 is missing, because without it the top would pass with most of its load absent.
 ``make macro_power`` writes the figure from the partition's latest sign-off
 report, as its cells' full-load power plus 7.8 mW for its register files
-(17.730 mW in run S16), and refuses a report that did not judge the current
-partition GDS. The own check ``ir_drop`` adds the top's drop at each partition
-copy to the partition's own worst drop, scales the sum to 1.25 times full load
-and holds each rail to 3%. It gives FIGURE(S17: ir_drop at 1.25 x full load,
-VDD and VSS).
+(9.930 mW of cells and 17.730 mW in all in run S17), and refuses a report
+that did not judge the current partition GDS. The own check ``ir_drop`` adds
+the top's drop at each partition copy to the partition's own worst drop,
+scales the sum to 1.25 times full load and holds each rail to 3%. In run S17
+it gives 1.96% on VDD and 1.95% on VSS.
 
 .. list-table::
    :header-rows: 1
@@ -1203,10 +1206,9 @@ VDD and VSS).
    * - Block
      - about 93 mW, 1.4 W/mm2
 
-The top's sign-off measures FIGURE(S17: top sign-off power at TT on the
-workload) at TT on the workload, with each partition copy counted at its own
-17.730 mW, and the power table gives each level's share on the three
-workloads.
+The top's sign-off measures 119.2 mW at TT on the workload (run S17), with
+each partition copy counted at its own 17.730 mW, and the power table gives
+each level's share on the three workloads.
 
 Full-load power
 ---------------
@@ -1215,9 +1217,8 @@ The power table counts each level's cells over the full-load window at TT on
 sign-off's parasitics, and each SRAM and register file at the figure above
 while one of its enables is asserted. ``make power_breakdown`` splits the
 cells' figure by class, by unit and by clock gate. At full load the block
-draws FIGURE(S17: block full-load power in the power table), of which
-39.40 mW are the SRAMs and register files, and FIGURE(S17: spare cells'
-full-load power) the spare cells.
+draws 108.55 mW in run S17, of which 39.40 mW are the SRAMs and register
+files and 0.065 mW the spare cells.
 
 .. list-table::
    :header-rows: 1
@@ -1228,24 +1229,24 @@ full-load power) the spare cells.
      - One partition
      - Target
    * - Clock tree, root gates, inferred gates and their copies
-     - FIGURE(S17: top clock tree and gates)
-     - FIGURE(S17: partition clock tree and gates)
+     - 11.75
+     - 2.28
      -
    * - Register clock pins
-     - FIGURE(S17: top register clock pins)
-     - FIGURE(S17: partition register clock pins)
+     - 3.80
+     - 2.16
      -
    * - Registers otherwise, logic and repair cells
-     - FIGURE(S17: top registers otherwise, logic and repair)
-     - FIGURE(S17: partition registers otherwise, logic and repair)
+     - 15.60
+     - 4.83
      -
    * - Spare cells, their flops' clock pins included
-     - FIGURE(S17: top spare cells)
-     - FIGURE(S17: partition spare cells)
+     - 0.01
+     - 0.01
      -
    * - All cells
-     - FIGURE(S17: top cells)
-     - FIGURE(S17: u_part0 cells)
+     - 31.16
+     - 9.29 (``u_part0``)
      - 1.2: top at most 29.0, each partition no higher than in run S5
 
 A register's clock pins are its power with every other pin held. The top's
@@ -1256,9 +1257,11 @@ load; its entry, slot and fill registers only when written. The return skid
 register is loaded only when the output register can't take a beat, so it
 stays idle while the return flows. Release 1.2's targets of 105.0 mW for the
 block and 29.0 mW for the top's cells, and release 1.3's bound of 106.57 mW
-(run S10's 106.51 mW and the spares' 0.06 mW), were missed in runs S12, S15
-and S16, whose power tables give 107.15, 107.15 and 107.01 mW for the block
-and 29.83, 29.83 and 29.61 mW for the top's cells. The top's cells move by
+(run S10's 106.51 mW and the spares' 0.06 mW), were missed in runs S12, S15,
+S16 and S17, whose power tables give 107.15, 107.15, 107.01 and 108.55 mW for
+the block and 29.83, 29.83, 29.61 and 31.16 mW for the top's cells. In run
+S17 ``u_part1`` and ``u_part2`` (9.61 and 9.74 mW) also draw more than in
+run S5, so the partition target is missed too. The top's cells move by
 up to 1.7 mW between layouts that differ only in the partition's views,
 through the wire and buffers of the top's clock
 tree (runs T23, T26 and T28 against T29, and T31 to T37).
