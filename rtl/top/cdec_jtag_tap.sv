@@ -205,7 +205,34 @@ module cdec_jtag_tap (
     end
   end
 
-  assign status_sync = {fail_hold, done_history[2] && done_valid, running_sync};
+  // Show done two edges after the fail bits were taken, and the fail bits only
+  // with it
+  logic done_shown;
+
+  assign done_shown = done_history[2] && done_valid;
+
+  // Keep bit 0 up from a start that the core has taken until done shows
+  // Done shows several edges after running has fallen, and later still when
+  // the start's handshake is still open because TCK stopped after the start.
+  // Bit 0 is held through that gap while the synchronized done is high. The
+  // running and done synchronizers can also resolve the end of a run one edge
+  // apart, so bit 0 is held one edge after the synchronized running falls.
+  // The last run's done also holds bit 0 from the Update-DR of a new start
+  // until the core takes it, a few clk cycles, before any capture can follow.
+  logic running_last;
+  logic run_shown;
+
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      running_last <= 1'b0;
+    end else begin
+      running_last <= running_sync;
+    end
+  end
+
+  assign run_shown = running_sync || running_last || (done_sync && !done_shown);
+
+  assign status_sync = {fail_hold & {5{done_shown}}, done_shown, run_shown};
 
   // Test data out, on the falling edge
   always_ff @(negedge tck or negedge trst_n) begin
