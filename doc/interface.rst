@@ -318,7 +318,7 @@ in the core. The register port sees the core in reset from the first
 the core's reset synchronizer releases. A write that starts in that time is
 acknowledged one cycle later than a read, without waiting for the core,
 because the core takes the whole register image after its reset. A write
-whose request is in flight when ``rst_n`` falls is acknowledged within 3
+whose request is in flight when ``rst_n`` falls is acknowledged within 5
 ``cfg_clk`` cycles of the fall. Writes to unused addresses and to ``STATUS``
 are ignored and acknowledged as fast as a read.
 
@@ -404,9 +404,8 @@ Other addresses read 0 and ignore writes.
      - Read 0
 
 ``STATUS`` is sampled through synchronizers, so a read can show a change up to
-4 ``cfg_clk`` cycles late. ``cfg_rst_n`` clears the synchronizers, so
-``READY`` and ``IDLE`` read 0 for about two ``cfg_clk`` cycles after its
-release.
+4 ``cfg_clk`` cycles late. ``cfg_rst_n`` does not clear the synchronizers,
+so ``STATUS`` shows the core's state from the first read after its release.
 
 An invalidation is started by a write of 1 to ``INVALIDATE``, by any write to
 ``HEADER_BASE``, and by the end of a memory BIST run. The core stops new
@@ -485,7 +484,7 @@ No port accepts a transfer while the logic behind it is in reset.
      - ``tile_req_ready``, ``tile_ret_valid``, ``mem_req_valid`` and
        ``mem_ret_credit`` drop at once, without waiting for a clock edge.
        Tiles in flight are lost, and beats that arrive are dropped. A
-       register write in flight is acknowledged within 3 ``cfg_clk`` cycles,
+       register write in flight is acknowledged within 5 ``cfg_clk`` cycles,
        and a write that starts while the core is in reset is acknowledged
        without waiting for it. Their values reach the core with the register
        image. A BIST start that the core has not yet taken is dropped.
