@@ -12,7 +12,7 @@ foreach corner {slow fast} {
 flow::report_slack "before the ECO"
 
 # Read the fix list, one fix a line, with the partition's words:
-#   hold                  repair hold at both corners
+#   hold                  repair hold at both corners, at the ends that miss the margin
 #   setup                 repair setup at both corners
 #   size CELL MASTER      give one instance another master
 #   buffer CELL PIN...    put a CELL in front of the named load pins
@@ -47,7 +47,9 @@ foreach fix $fixes {
     set words [split $fix]
     switch -- [lindex $words 0] {
         hold {
-            repair_timing -hold -hold_margin $hold_margin
+            # Pad only the ends that miss the margin, so that the paths that the route
+            # stage already padded stay as they are
+            pnr::repair_hold $hold_margin
         }
         setup {
             repair_timing -setup -setup_margin $route_setup_margin
