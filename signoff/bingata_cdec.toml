@@ -186,7 +186,7 @@ reason = "four-phase start request and acknowledge between tck and clk, and the 
 [[crossing]]
 scheme = "qualified"
 from = ["u_mbist.top_fail", "u_mbist.part_fail"]
-reason = "the fail bits change only at the clk edges that set or clear done, and tck takes them once, at the first edge that sees the synchronized done, and shows done two edges later"
+reason = "the fail bits are steady while done is 1: u_mbist sets top_fail at compares during a run and part_fail at the edge that sets done, and clears both only at the edge that clears done for a start or in rst_n. tck takes them once, at the first edge that sees the synchronized done with the start handshake closed, and shows them, with done, two edges later only if the synchronized done has stayed high, and as 0 before that"
 
 # Reserved request bits
 [[allow]]
