@@ -256,8 +256,8 @@ memory return is outstanding, send no tile request from that read until the
 run has ended, and read its done and fail bits by Capture-DR. The start and
 an instruction load take effect on the falling edge of ``tck`` in Update-DR
 and Update-IR, so ``tck`` may stop low after either. Done reads 0 from the
-Update-DR of the start until the new run ends, and the fail bits are valid
-only while done reads 1. A start that is in flight when ``rst_n`` asserts is
+Update-DR of the start until a few ``tck`` edges after the new run ends, and
+running reads 1 until done does. The fail bits read 0 while done reads 0. A start that is in flight when ``rst_n`` asserts is
 dropped, and ``rst_n`` never starts a run. The bits are given in the
 interface specification (JTAG TAP).
 

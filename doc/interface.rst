@@ -552,13 +552,17 @@ instruction register has 4 bits, and Capture-IR loads 0101.
      - Capture-DR value
    * - [0]
      - A run is in progress, from the moment the core accepts the start
-       (a start can wait for an invalidation sweep to end)
+       (a start can wait for an invalidation sweep to end) until bit 1 reads
+       1, so bit 0 or bit 1 reads 1 from a start that the core has taken
+       until the next ``rst_n``
    * - [1]
      - A run has finished since the last start. Reads 0 from the falling edge
-       of ``tck`` in the Update-DR that starts a run.
+       of ``tck`` in the Update-DR that starts a run. Reads 1 five or six
+       rising edges of ``tck`` after the run ends, or seven or eight after
+       ``tck`` starts again if it stopped before the start's handshake had
+       closed (about four rising edges after the Update-DR).
    * - [2]
-     - A top SRAM failed in the last run. Valid while bit 1 is 1, and reads 0
-       from the Update-DR that starts a run until that run has finished.
+     - A top SRAM failed in the last run. Reads 0 while bit 1 reads 0.
    * - [6:3]
      - Bit 3+p: an SRAM of partition p failed in the last run, with the same
        timing as bit 2

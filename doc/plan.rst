@@ -335,9 +335,11 @@ checked at SS (0.63 V, 100 C), and hold at SS and FF. Signals between
 clocks cross through a ``*_sync`` wrapper or a request and acknowledge
 handshake. The memory BIST fail bits are held data that the synchronized done
 bit qualifies. The TAP takes them at the first ``tck`` edge that sees done,
-and shows done two edges later. From the Update-DR of a start until the core
-has taken it, the TAP shows done and the fail bits as 0, so a capture never
-reads the last run's result as the new one's. The TAP's instruction and its
+and shows them with done two edges later. From the Update-DR of a start until
+the core has taken it, the TAP shows done and the fail bits as 0, so a capture
+never reads the last run's result as the new one's. The TAP shows running
+until it shows done, and for one edge after the synchronized running falls,
+because the two synchronizers can resolve the end of a run an edge apart. The TAP's instruction and its
 BIST request change on the falling edge of ``tck`` in Update-IR and
 Update-DR, as IEEE 1149.1 has it, so they take effect while ``tck`` is
 stopped low after those states.
