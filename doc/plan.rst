@@ -1660,8 +1660,10 @@ The project's own checks cover what the sign-off command does not measure:
        sides, macro orientation, chains and routing layers
    * - tap_status
      - The TAP's BIST status crossing at core clock periods faster and
-       slower than ``tck``: the fail bits are settled at ``tck`` for two
-       edges before done rises there
+       slower than ``tck``. The held fail bits are settled at ``tck`` for
+       two edges before done rises there and show only with done, and
+       every ``tck`` edge from a start that the core has taken until done
+       shows reads running or done.
 
 Sign-off covers timing in all modes at both corners, equivalence, clock
 crossings, the power grid, static IR drop and the layout checks at each level.

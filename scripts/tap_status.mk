@@ -6,7 +6,7 @@ TAP_STATUS_FILES := $(wildcard rtl/common/*.sv) rtl/top/cdec_jtag_tap.sv tb/cdec
 .PHONY: tap-status
 
 tap-status:
-	@echo "== TAP status crossing: fail bits settled at tck before done rises"
+	@echo "== TAP status crossing: fail bits settled before done, and running or done from each taken start"
 	@mkdir -p $(TAP_STATUS)
 	@$(SIM) $(TAP_STATUS_FILES) --top tap_status_tb 2>&1 | tee $(TAP_STATUS)/sim.log || \
 	  { echo "FAIL: the simulator stopped with an error, see $(TAP_STATUS)/sim.log"; exit 1; }

@@ -76,6 +76,8 @@ module tap_status_tb;
   logic [4:0] run_fails = 5'b00001;
   logic [4:0] fails_left = 5'b00000;
   int         cycles_left = 0;
+  int         runs_taken = 0;
+  logic       done_at_take = 1'b0;
   int         runs_ended = 0;
   real        done_ns = 0.0;
 
@@ -94,6 +96,8 @@ module tap_status_tb;
 
     if (start_pending) begin
       start_pending <= 1'b0;
+      runs_taken <= runs_taken + 1;
+      done_at_take <= done;
       running <= 1'b1;
       done <= 1'b0;
       top_fail <= 1'b0;
@@ -113,21 +117,72 @@ module tap_status_tb;
     end
   end
 
-  // The fail bits must have settled at tck by the edge before the one at which
-  // done rises, so that no capture can pair a new done with old fail bits
+  // The held fail bits must have settled at tck by the edge before the one at
+  // which done rises, and show with done, so that no capture can pair a new done
+  // with old fail bits
   int order_errors = 0;
 
   property fails_settled_before_done;
     @(posedge tck) disable iff (!trst_n)
-      $rose(u_tap.status_sync[1]) |-> $stable(u_tap.status_sync[6:2]) && $past($stable(u_tap.status_sync[6:2]));
+      $rose(u_tap.status_sync[1]) |-> $stable(u_tap.fail_hold) && $past($stable(u_tap.fail_hold))
+                                      && u_tap.status_sync[6:2] == u_tap.fail_hold;
   endproperty
 
   assert property (fails_settled_before_done)
     else begin
       order_errors++;
-      $error("status_sync done rose with fail bits %05b, %05b and %05b at the last three TCK edges, clk period %0.3f ns",
-             $past(u_tap.status_sync[6:2], 2), $past(u_tap.status_sync[6:2]), $sampled(u_tap.status_sync[6:2]), clk_period_ns);
+      $error("status_sync done rose with held fail bits %05b, %05b and %05b at the last three TCK edges, showing %05b, clk period %0.3f ns",
+             $past(u_tap.fail_hold, 2), $past(u_tap.fail_hold), $sampled(u_tap.fail_hold), $sampled(u_tap.status_sync[6:2]),
+             clk_period_ns);
     end
+
+  // From a start that the model has taken until done shows, every TCK edge must
+  // see bit 0 or bit 1 set, and no edge may see fail bits without done.
+  // A run taken while done was low has nothing to hold bit 0 up until running has
+  // crossed, so its first two edges are let pass. At core speed the take comes
+  // before the first rising edge after the Update-DR, and running has crossed by
+  // the earliest capture, at the third.
+  int runs_followed = 0;
+  logic awaiting_done = 1'b0;
+  int edges_since_take = 0;
+  int edges_checked = 0;
+  int gap_errors = 0;
+  int early_fail_errors = 0;
+
+  always @(posedge tck) begin
+    if (!trst_n) begin
+      awaiting_done = 1'b0;
+      runs_followed = runs_taken;
+    end else begin
+      if (runs_followed != runs_taken) begin
+        runs_followed = runs_taken;
+        awaiting_done = 1'b1;
+        edges_since_take = 0;
+      end
+
+      if (awaiting_done) begin
+        edges_since_take++;
+        edges_checked++;
+        if (u_tap.status_sync[0] !== 1'b1 && u_tap.status_sync[1] !== 1'b1 && (done_at_take || edges_since_take > 2)) begin
+          gap_errors++;
+          if (gap_errors <= 20) begin
+            $error("status_sync reads %07b at TCK edge %0d after the model took the start, neither running nor done, clk period %0.3f ns",
+                   u_tap.status_sync, edges_since_take, clk_period_ns);
+          end
+        end
+        if (u_tap.status_sync[1] === 1'b1) begin
+          awaiting_done = 1'b0;
+        end
+      end
+
+      if (u_tap.status_sync[1] !== 1'b1 && u_tap.status_sync[6:2] !== 5'd0) begin
+        early_fail_errors++;
+        if (early_fail_errors <= 20) begin
+          $error("status_sync reads %07b, fail bits without done, clk period %0.3f ns", u_tap.status_sync, clk_period_ns);
+        end
+      end
+    end
+  end
 
   // Count the rises of done at tck, so that a run that never tested the order fails
   int done_rises = 0;
@@ -221,7 +276,13 @@ module tap_status_tb;
 
     $display("tap_status: %0d runs, done rose %0d times at tck, %0d order errors, %0d other errors", run, done_rises, order_errors,
              errors);
-    if (order_errors == 0 && errors == 0 && u_driver.errors == 0) begin
+    $display("tap_status: %0d starts taken, %0d TCK edges from a take to done, %0d with neither running nor done, %0d with fail bits without done",
+             runs_taken, edges_checked, gap_errors, early_fail_errors);
+    if (runs_taken != run || edges_checked == 0) begin
+      fail($sformatf("%0d of %0d starts taken and %0d TCK edges checked, so the status between start and done was not checked", runs_taken,
+                     run, edges_checked));
+    end
+    if (order_errors == 0 && gap_errors == 0 && early_fail_errors == 0 && errors == 0 && u_driver.errors == 0) begin
       $display("TAP_STATUS PASS");
     end else begin
       $display("TAP_STATUS FAIL");
