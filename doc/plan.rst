@@ -1527,7 +1527,9 @@ reference model's expected tiles. You select a run with the plusarg
    * - mbist_tap
      - IDCODE read through the TAP, and a BIST run started and its status
        read, also with ``tck`` stopped after the Update-DR of the start and
-       with a capture right after it.
+       with a capture right after it. Captures 3 to 12 ``tck`` edges after
+       the end of a run, and the first capture once ``tck`` runs again after
+       a run with it stopped, must read running or done.
    * - one_partition
      - ``PART_ENABLE`` = 0001 with maximum-width tiles, for the one-partition
        power ratio.
