@@ -211,6 +211,7 @@ flow::step "pull the enable flops onto the root gates"
 # The tree builder moves each root gate towards its loads, up to 100 um from the
 # flop that drives its enable (run T17), so the flops follow their gates once it is built.
 clocks::pull_enable_flops $root_gate_pattern
+clocks::rehang_enable_flops $root_gate_pattern
 detailed_placement
 
 flow::step "stitch the scan chains along the clock tree"

@@ -296,6 +296,79 @@ proc clocks::pull_enable_flops {gate_pattern} {
   puts "clock: $moved enable flops and cells moved onto their root gates"
 }
 
+# Follow a clock net up through the tree's buffers, and name the net or cell where it starts
+proc clocks::tree_root {net} {
+  while {1} {
+    set driver NULL
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set name [$driver getName]
+    if {![string match clkbuf_* $name] && ![string match clkinv_* $name]} {
+      return $name
+    }
+    set input NULL
+    foreach term [$driver getITerms] {
+      if {[$term isInputSignal]} {
+        set input $term
+      }
+    }
+    set net [$input getNet]
+  }
+}
+
+# Hang each root gate's enable flop on the nearest leaf buffer of its own clock
+# Pulled onto its gate, the flop can stand up to 90 um from the leaf that the tree gave
+# it, and that wire slows the clock edge at the flop and at the leaf's other sinks.
+proc clocks::rehang_enable_flops {gate_pattern} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_leaf_* [$inst getName]]} {
+      set output [clocks::output $inst]
+      lappend leaves [list $inst [$output getNet] [clocks::tree_root [$output getNet]]]
+    }
+  }
+  set moved 0
+  foreach gate [$block getInsts] {
+    if {![string match $gate_pattern [$gate getName]]} {
+      continue
+    }
+    set flop [lindex [clocks::enable_chain $gate] end]
+    set clock_pin [$flop findITerm CLK]
+    set net [$clock_pin getNet]
+    set root [clocks::tree_root $net]
+    lassign [clocks::center $flop] flop_x flop_y
+    set best_net $net
+    set best_length ""
+    foreach leaf $leaves {
+      lassign $leaf inst leaf_net leaf_root
+      if {$leaf_root ne $root} {
+        continue
+      }
+      lassign [clocks::center $inst] x y
+      set length [expr {(abs($x - $flop_x) + abs($y - $flop_y)) / double($dbu)}]
+      if {$best_length eq "" || $length < $best_length} {
+        set best_length $length
+        set best_net $leaf_net
+      }
+    }
+    if {$best_net ne $net} {
+      $clock_pin disconnect
+      $clock_pin connect $best_net
+      puts [format "clock: [$flop getName] hung on [$best_net getName], %.1f um away" $best_length]
+      incr moved
+    }
+  }
+  puts "clock: $moved enable flops hung on a nearer leaf"
+}
+
 # Write the distance from each root gate to its enable flop, and return the largest
 proc clocks::report_enable_flops {gate_pattern report} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
