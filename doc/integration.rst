@@ -21,7 +21,7 @@ Pins
 Every signal pin sits at the die edge, 8 routing tracks or more from its
 neighbour, on M4 at the west edge and on M5 at the north and south edges. The
 east edge has no pins. The positions below are the span of each group's pin
-centres along its edge in the final layout of run S17, measured from the lower
+centres along its edge in the final layout of run S19, measured from the lower
 left corner of the block.
 
 .. list-table::
@@ -45,46 +45,46 @@ left corner of the block.
        ``tile_ret_tag[15:0]``, ``tile_ret_quad[3:0]``
      - north
      - M5
-     - x 62.6 to 267.2
+     - x 57.9 to 268.8
      - in 450 ps, out 500 ps, 4 fF
    * - Memory request
      - ``mem_req_valid``, ``mem_req_ready``, ``mem_req_addr[31:0]``,
        ``mem_req_id[7:0]``
      - south
      - M5
-     - x 96.7 to 137.4
+     - x 72.9 to 107.1
      - in 610 ps, out 555 ps, 10 fF
    * - Memory return
      - ``mem_ret_valid``, ``mem_ret_data[511:0]``, ``mem_ret_id[7:0]``,
        ``mem_ret_credit``
      - south
      - M5
-     - x 39.9 to 256.1
+     - x 41.4 to 257.6
      - in 610 ps, out 555 ps, 10 fF
    * - Register port
      - ``cfg_clk``, ``cfg_rst_n``, ``cfg_req``, ``cfg_ack``, ``cfg_write``,
        ``cfg_addr[5:0]``, ``cfg_wdata[31:0]``, ``cfg_rdata[31:0]``
      - west
      - M4
-     - y 201.9 to 241.5
+     - y 210.0 to 245.7
      - 2.0 ns in and out, 10 fF
    * - TAP
      - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``
      - west
      - M4
-     - y 162.0 to 164.3
+     - y 103.6 to 107.5
      - 2.0 ns after the falling edge of ``tck`` in, 2.0 ns out, 10 fF
    * - Scan and test
      - ``scan_in[16:0]``, ``scan_out[16:0]``, ``scan_en``, ``test_mode``
      - west
      - M4
-     - y 0.7 to 219.6
+     - y 0.7 to 220.0
      - 4.0 ns in and out in shift mode, 10 fF
    * - Core clock and reset
      - ``clk``, ``rst_n``
      - west
      - M4
-     - y 166.2, 126.3
+     - y 166.2, 134.0
      -
 
 The budgets are those of the interface specification (Port timing), with a
@@ -115,19 +115,19 @@ fetch after ``rst_n``, and tile traffic runs without it.
    * - Clock
      - Period
      - Domain
-     - Mean insertion to the registers, SS / FF (run S17)
+     - Mean insertion to the registers, SS / FF (run S19)
    * - ``clk``
      - 1111 ps in func and mbist, 10 ns in shift
      - core
-     - 348.3 / 236.0 ps
+     - 358.0 / 247.2 ps
    * - ``cfg_clk``
      - 5 ns in func and mbist, 10 ns in shift
      - register port
-     - 156.6 / 101.2 ps
+     - 133.5 / 85.1 ps
    * - ``tck``
      - 20 ns in every mode
      - TAP
-     - 132.6 / 86.5 ps
+     - 100.0 / 64.3 ps
 
 The block was timed with 30 ps of setup and 8 ps of hold uncertainty on every
 clock and 5% OCV. Because the port budgets are taken at the registers, the
@@ -202,10 +202,10 @@ Test access
 The block has 17 scan chains, each from ``scan_in[n]`` to ``scan_out[n]``.
 Chain 4p + c (p and c from 0 to 3) runs on ``clk`` through a segment of top
 flops and then through chain c of partition p. Chain 16 holds the ``cfg_clk``
-flops alone. In run S17 chains 1, 2, 3, 5, 7, 9, 10, 12, 13, 14 and
-16 shift their data out inverted. The lengths below are from that run's chain
-report (``reports/scan_chains.rpt``) and its scan shift check on the final
-netlists. The spare flops are on no chain.
+flops alone. In run S19 chains 0, 1, 4, 5, 7, 8, 9, 10, 11, 13 and 16
+shift their data out inverted. The lengths below are from that run's chain
+report and its scan shift check on the final netlists. The spare flops are on
+no chain.
 
 .. list-table::
    :header-rows: 1
@@ -268,7 +268,7 @@ The block has one supply (``VDD`` and ``VSS``), characterized at 0.63 V (SS),
 0.70 V (TT) and 0.77 V (FF). Its supply pins are the M9 straps, which run
 north to south over the full height, 1.5 um wide, one strap of each net every
 5 um. VDD straps are centred at x = 3.934 + 5k um and VSS straps at
-x = 1.434 + 5k um. The layout of run S17 has 56 VDD straps, from x = 8.934 to
+x = 1.434 + 5k um. The layout of run S19 has 56 VDD straps, from x = 8.934 to
 283.934 um, and 57 VSS straps, from x = 6.434 to 286.434 um. In the DEF
 the supply pins are only short stubs at the die edge, and the abstract carries
 the whole straps.
@@ -277,7 +277,7 @@ The grid was designed and its drop judged for bumps on a 50 um grid, centred on
 the block, with VDD and VSS alternating and a 16 um footprint that covers
 three straps of its own net. The bump feed points in the top's sign-off
 configuration follow this plan, taken from the layout of run P22, and the
-layout of run S17 puts the bumps at the same points.
+layout of run S19 puts the bumps at the same points.
 
 .. list-table::
    :header-rows: 1
@@ -322,11 +322,11 @@ layout of run S17 puts the bumps at the same points.
 
 If your bumps lie elsewhere, the top's drop must be run again with their
 positions. Full-load power in the top's sign-off (typical corner, the workload
-run of the testbench) is 119.2 mW in run S17, with each partition copy
+run of the testbench) is 117.9 mW in run S19, with each partition copy
 counted at its own measured 17.730 mW from the same run. This is an
-estimate, because the SRAMs have a typical view only. Idle draws 3.1% and
-one busy partition 34.1% of the full-load cell power of 69.15 mW (own check
-``power_ratio``, run S17). The power table splits these figures by level and
+estimate, because the SRAMs have a typical view only. Idle draws 3.0% and
+one busy partition 33.4% of the full-load cell power of 68.16 mW (own check
+``power_ratio``, run S19). The power table splits these figures by level and
 workload.
 
 The static drop may reach 3% at 1.25 times full-load power, which is 2.4% at
@@ -341,13 +341,13 @@ full load. The drops of the two levels add, so the limit is split between them:
      - Measured, VDD / VSS
    * - ``bingata_cdec``, bumps to the partition's M6 pins
      - 2.0%
-     - 1.38% / 1.40% (run S17)
+     - 1.38% / 1.40% (run S19)
    * - ``cdec_part``, M6 pins to the cells
      - 0.4%
-     - 0.189% / 0.164% (run S17)
+     - 0.189% / 0.164% (run S19)
    * - Both levels together
      - 2.4%
-     - 1.96% / 1.95% at 1.25 times full load, against 3% (run S17)
+     - 1.96% / 1.95% at 1.25 times full load, against 3% (run S19)
 
 Views
 =====
@@ -428,9 +428,9 @@ full layouts of the current RTL, with no patch applied, so every spare of
 both levels is free.
 
 ``eco/base/`` holds the base-layer digest of each level's current GDS (the
-partition from run P21, the top from run P22), written by ``make
+partition from run P21, the top from run S18), written by ``make
 base-layers``. ``make base-layers-compare`` compares the GDS of each level in
-the build with it, and the clean rebuild of run S17 matches both digests. A
+the build with it, and the clean rebuild of run S19 matches both digests. A
 later metal-only ECO's GDS must match them on every base layer. A digest that differs names the layer, and any change to a cell's
 place or cell, to fill or to a macro's place fails it.
 
@@ -467,28 +467,28 @@ derate them by 10% each way.
 Known weaknesses
 ================
 
-The block is not signed off. The partition passes its sign-off (run S17).
+The block is not signed off. The partition passes its sign-off (run S19).
 The top's sign-off of the same run gives the verdict OPEN, with DRC as its
 only open item, and the pending file of the sign-off configuration lists
-each miss with its figure. The top's DRC found 380 M4.W.3 markers in run S17
-(533 in runs S12 and S15), and two further draws of the deck's windows found
-726 and 837, all over the register files inside the partition copies. There
-the sign-off command reads the register files as empty cells, while the
-partition's own run, which fills them, passes DRC on the same GDS. The
-project's own check ``nested_markers`` stands in and places every marker over
-a register file. The deck samples windows, and windows that no draw took are
-not checked.
+each miss with its figure. The top's DRC found 500 M4.W.3 markers in run S19
+(533 in runs S12 and S15), all over the register files inside the partition
+copies. There the sign-off command reads the register files as empty cells,
+while the partition's own run, which fills them, passes DRC on the same GDS.
+The project's own check ``nested_markers`` stands in and places every marker
+over a register file. The deck samples windows, and windows that no draw took
+are not checked. Two further draws of the windows on the layout of run S17
+found 726 and 837 markers, also all over the register files.
 
 The other weaknesses that matter to you:
 
-- Hold is thin. At FF the partition has +8.3 ps and the top +7.4 ps at
-  sign-off, and flat timing across the hierarchy reads +7.5 ps (run S17).
+- Hold is thin. At FF the partition has +8.3 ps and the top +10.0 ps at
+  sign-off, and flat timing across the hierarchy reads +9.9 ps (run S19).
 - The return credit loop has no slack, so a quad that waits a cycle for its
   grant costs its partition a cycle of throughput.
-- The top holds 46,906 cells after synthesis against 16,000 planned, and
-  55,437 in its final layout, of which 780 are spares and 1,280 hold cells
-  (run S17).
-- Full-load power is 108.55 mW in the power table of run S17, so release
+- The top holds 47,049 cells after synthesis against 16,000 planned, and
+  55,575 in its final layout, of which 780 are spares and 1,235 hold cells
+  (run S19).
+- Full-load power is 107.56 mW in the power table of run S19, so release
   1.2's 105.0 mW and release 1.3's bound of 106.57 mW are missed, as they
   were in runs S12, S15 and S16 (107.15, 107.15 and 107.01 mW).
 - Some mutants survive the testbench, within the sign-off bars. The

@@ -304,7 +304,7 @@ The left-neighbor loop (predict, then add the residual) closes in one cycle.
 With more than one context the next tile's front end works while the current
 tile's last pixels decode, so no gap opens between tiles. With the three
 contexts of ``cdec_part`` the latency run measures a gap of 0 cycles (run
-S17).
+S19).
 
 Clocks, resets and modes
 ========================
@@ -373,7 +373,7 @@ from ``BUFx4f`` to ``BUFx24``, so that a leaf that drives a few gates gets a
 small one. The tree builder sizes every gate by its load, and the gates enter
 it as ``ICGx2`` LVT. It also moves each root gate towards its loads, so the
 flop that drives the gate's enable is moved beside the gate once the tree is
-built (at most 2 um apart at both levels).
+built (at most 2.1 um apart at the top and 1.8 um in the partition).
 
 The partitions' flops are clocked a designed 35 ps behind the top's register
 mean at FF. Balanced at SS, the partitions' tree shrinks more from SS to FF
@@ -398,24 +398,27 @@ raised the insertion by about 15 ps, and the top's trunk is built of
 the top's mean insertion to 336 ps (runs P17 and T34).
 
 The top's root-gate enable flops are pulled onto their gates once the tree is
-built, which can leave a flop far from its leaf buffer. Sign-off read up to
-82 ps of clock slew at TT on such flops against its limit of 60 ps (runs S11
-and S16). The routed top therefore takes a scripted ECO that gives every
-enable flop more than 40 um from its clock driver a buffer of its own at its
-clock pin. In the top layout of run S17 these are six flops, ``clock_on[1]``
-to ``clock_on[5]`` and ``clock_on[8]``, 49.7 to 106.5 um from their drivers,
-and the registers' clock-pin slew at TT is then 56.6 ps at most at sign-off.
+built, which can leave a flop far from the leaf buffer that the tree gave it.
+Sign-off read up to 82 ps of clock slew at TT on such flops against its limit
+of 60 ps (runs S11 and S16). The tree stage therefore hangs each pulled flop
+on the nearest leaf buffer of ``clk``, which is at most 17.8 um away in run
+S19. The routed top then takes a scripted ECO. It gives every enable flop
+more than 40 um from its clock driver a buffer of its own at its clock pin,
+and pads the hold ends that miss the 10 ps margin. In run S19 no enable flop
+is that far, so the ECO adds no clock buffer, and its hold repair pads 17
+ends. The largest clock-pin slew at TT of the registers and SRAMs is then
+39.1 ps at sign-off, at the tag SRAM (``u_meta_cache.u_tag.u_ram``).
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure (run S17)
+   * - Figure (run S19)
      - ``cdec_part``
      - ``bingata_cdec``
    * - Mean ``clk`` insertion at the registers, SS / FF
      - 158.7 / 109.9 ps in the timing views, 154.5 / 98.4 ps at sign-off
-     - 348.3 / 236.0 ps
+     - 358.0 / 247.2 ps
    * - Partition flops behind the top's register mean, SS / FF
      - -
      - 41.7 / 35.0 ps designed
@@ -424,11 +427,11 @@ and the registers' clock-pin slew at TT is then 56.6 ps at most at sign-off.
      - 1,011
    * - Clock buffers (``make added-cells``)
      - 88 (12 for register files)
-     - 1,217 (3 for SRAMs), and 6 ECO buffers at enable flops
+     - 1,007 (3 for SRAMs)
 
 Both insertions at SS are over the limits that release 1.1 set, 330 ps for
 the top's registers and 150 ps inside the partition, so these limits are
-missed in run S17.
+missed in run S19.
 
 The memory return register (``mem_ret.beat_data``) gets no designed skew. Its
 hold from the ``mem_ret`` ports costs about 43 ps at FF, two delay cells an
@@ -747,14 +750,14 @@ Macro areas are taken from the kit's abstracts.
      - Macros
      - Outline
    * - ``cdec_part``
-     - 16,797, and 3,259 um2 in the final layout (run S17)
+     - 16,797, and 3,259 um2 in the final layout (run S19)
      - 1,498 um2 (4 x 8.36 x 28.0 um, 2 x 8.36 x 33.6 um)
      - core 8,820 um2, 115.0 x 76.7 um (1.5 to 1), die 117.2 x 78.8 um,
-       53.9% used in the final layout of run S17, spares included
+       53.9% used in the final layout of run S19, spares included
    * - ``bingata_cdec`` logic
-     - 46,906 (run S17)
+     - 47,049 (run S19)
      - 3,511 um2 (2 x 16.72 x 84 um, 16.72 x 42 um)
-     - die 289.01 x 250.56 um, 72,414 um2 (run S17)
+     - die 289.01 x 250.56 um, 72,414 um2 (run S19)
 
 The partition's core is sized from its synthesized area with every flop
 counted at its scan flop's size, plus 6% for the clock tree, hold repair and
@@ -775,7 +778,7 @@ top's synthesized netlist must stay under 48,000 cells, 1.5 times the
 
 Layout adds cells for the clock trees, hold and setup repair, port buffers
 and the spare groups. ``make added-cells`` counts them by class from the
-final netlists, the spares apart. The table gives run S17.
+final netlists, the spares apart. The table gives run S19.
 
 .. list-table::
    :header-rows: 1
@@ -791,13 +794,13 @@ final netlists, the spares apart. The table gives run S17.
      - 463 hold, 88 clock tree, 253 clock gate copies, 371 setup repair,
        319 design rule, 406 other, 270 spares
    * - ``bingata_cdec``
-     - 46,906
-     - 54,657 and 780 spares
-     - 1,280 hold, 1,217 clock tree, 1,011 clock gate copies, 2,477 setup
-       repair, 424 scan enable tree, 2,113 design rule, 622 other, 780 spares
+     - 47,049
+     - 54,795 and 780 spares
+     - 1,235 hold, 1,007 clock tree, 1,011 clock gate copies, 1,962 setup
+       repair, 430 scan enable tree, 2,181 design rule, 625 other, 780 spares
    * - Block, four partitions and the top
-     - 114,094
-     - 127,757 and 1,860 spares
+     - 114,237
+     - 127,895 and 1,860 spares
      -
 
 The block is larger than the 104,000 cells of the plan (four partitions of
@@ -813,7 +816,7 @@ of them a second or third cell on an input port (run S8 against S9).
 
 The die follows from the partition array and three bands of top logic around
 it. Synthesis gives each band's cell area, and cells fill 51% of each band
-(run S17):
+(run S19):
 
 .. list-table::
    :header-rows: 1
@@ -828,13 +831,13 @@ it. Synthesis gives each band's cell area, and cells fill 51% of each band
      - 245 x 170 um
    * - West column
      - the three ``meta_cache`` macros stacked, 218 um with their spacing,
-       and 1,930 um2 of west logic beside them
+       and 1,931 um2 of west logic beside them
      - 34.56 um
    * - North band
      - the return logic over 247 um, rounded up to the 2.16 um grid
      - 25.9 um
    * - South band
-     - 6,030 um2 of request and return
+     - 6,032 um2 of request and return
        logic over 247 um, rounded up to the 2.16 um grid
      - 49.68 um
    * - Die
@@ -976,14 +979,14 @@ take from placement (1.52 um2 a group) stays under 0.4% of each core.
      - 15 on a 5 x 3 lattice over the core, 3 at ``part_clock``,
        ``part_fetch`` and ``part_ctx``
      - 270
-     - 1.46% of 18,545 (run S17)
+     - 1.46% of 18,545 (run S19)
      - 30 / 22 um
    * - ``bingata_cdec``
      - 45 on lattices over the bands and channels, 7 by the control of
        ``clock_ctrl``, ``dispatch``, ``mem_req``, ``mem_ret``, ``ret_merge``
        and ``meta_cache``
      - 780
-     - 1.41% of 55,437 (run S17)
+     - 1.40% of 55,575 (run S19)
      - 35 / 26 um
 
 A lattice point stands at the middle of each cell of an even grid over its
@@ -1005,22 +1008,22 @@ lies half a pitch away in each direction: 11.5 + 12.8 um in the partition and
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - Distance to the nearest complete group (run S17)
+   * - Distance to the nearest complete group (run S19)
      - Limit
      - ``cdec_part``
      - ``bingata_cdec``
    * - Registers, farthest
      - 30 / 35 um
      - 25.9 um
-     - 28.5 um
+     - 28.9 um
    * - Registers, 95%
      - 22 / 26 um
      - 18.7 um
-     - 22.8 um
+     - 22.9 um
    * - Root gates, farthest
      - 30 / 35 um
      - 5.9 um
-     - 22.5 um
+     - 25.2 um
 
 A group with a spare in use no longer counts as complete.
 
@@ -1076,7 +1079,7 @@ outside the router's vias, and the cell boundaries, cell interiors included.
 one line a layer. The digest sums a value of every shape over the flattened
 layout, so it does not depend on the order of shapes and cells or on cell
 names. The digests of the current layouts are committed in ``eco/base/``
-with the generator's name and the run (P21 for the partition, P22 for the
+with the generator's name and the run (P21 for the partition, S18 for the
 top). ``make base-layers-compare`` compares the GDS of each level in the
 build with them, so it shows that a clean rebuild gives the same base layers,
 and a later metal-only ECO is compared with them in the same way. ``make
@@ -1189,10 +1192,10 @@ each partition's measured full-load power, cells and SRAMs together, as
 is missing, because without it the top would pass with most of its load absent.
 ``make macro_power`` writes the figure from the partition's latest sign-off
 report, as its cells' full-load power plus 7.8 mW for its register files
-(9.930 mW of cells and 17.730 mW in all in run S17), and refuses a report
+(9.930 mW of cells and 17.730 mW in all in run S19), and refuses a report
 that did not judge the current partition GDS. The own check ``ir_drop`` adds
 the top's drop at each partition copy to the partition's own worst drop,
-scales the sum to 1.25 times full load and holds each rail to 3%. In run S17
+scales the sum to 1.25 times full load and holds each rail to 3%. In run S19
 it gives 1.96% on VDD and 1.95% on VSS.
 
 .. list-table::
@@ -1208,7 +1211,7 @@ it gives 1.96% on VDD and 1.95% on VSS.
    * - Block
      - about 93 mW, 1.4 W/mm2
 
-The top's sign-off measures 119.2 mW at TT on the workload (run S17), with
+The top's sign-off measures 117.9 mW at TT on the workload (run S19), with
 each partition copy counted at its own 17.730 mW, and the power table gives
 each level's share on the three workloads.
 
@@ -1219,36 +1222,36 @@ The power table counts each level's cells over the full-load window at TT on
 sign-off's parasitics, and each SRAM and register file at the figure above
 while one of its enables is asserted. ``make power_breakdown`` splits the
 cells' figure by class, by unit and by clock gate. At full load the block
-draws 108.55 mW in run S17, of which 39.40 mW are the SRAMs and register
-files and 0.065 mW the spare cells.
+draws 107.56 mW in run S19, of which 39.40 mW are the SRAMs and register
+files and 0.069 mW the spare cells.
 
 .. list-table::
    :header-rows: 1
    :widths: 46 18 18 18
 
-   * - Cells at full load, run S17 (mW)
+   * - Cells at full load, run S19 (mW)
      - Top
      - One partition
      - Target
    * - Clock tree, root gates, inferred gates and their copies
-     - 11.75
+     - 10.97
      - 2.28
      -
    * - Register clock pins
-     - 3.80
+     - 3.79
      - 2.16
      -
    * - Registers otherwise, logic and repair cells
-     - 15.60
-     - 4.83
+     - 15.36
+     - 4.86
      -
    * - Spare cells, their flops' clock pins included
-     - 0.01
+     - 0.02
      - 0.01
      -
    * - All cells
-     - 31.16
-     - 9.29 (``u_part0``)
+     - 30.14
+     - 9.31 (``u_part0``)
      - 1.2: top at most 29.0, each partition no higher than in run S5
 
 A register's clock pins are its power with every other pin held. The top's
@@ -1260,9 +1263,9 @@ register is loaded only when the output register can't take a beat, so it
 stays idle while the return flows. Release 1.2's targets of 105.0 mW for the
 block and 29.0 mW for the top's cells, and release 1.3's bound of 106.57 mW
 (run S10's 106.51 mW and the spares' 0.06 mW), were missed in runs S12, S15,
-S16 and S17, whose power tables give 107.15, 107.15, 107.01 and 108.55 mW for
-the block and 29.83, 29.83, 29.61 and 31.16 mW for the top's cells. In run
-S17 ``u_part1`` and ``u_part2`` (9.61 and 9.74 mW) also draw more than in
+S16 and S19, whose power tables give 107.15, 107.15, 107.01 and 107.56 mW for
+the block and 29.83, 29.83, 29.61 and 30.14 mW for the top's cells. In run
+S19 ``u_part1`` and ``u_part2`` (9.62 and 9.73 mW) also draw more than in
 run S5, so the partition target is missed too. The top's cells move by
 up to 1.7 mW between layouts that differ only in the partition's views,
 through the wire and buffers of the top's clock
