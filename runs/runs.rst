@@ -958,3 +958,80 @@ in the last column says what the run decided.
      - 0
      - 3,259 / 12,334
      - s17_release.rst
+   * - P23
+     - 7a86c7d
+     - bingata_cdec
+     - final layout of the mended TAP, ECO without hold repair (working build)
+     - +127.1
+     - 0
+     - -1.6
+     - 0
+     - 0
+     - 12,345
+     - s19_release.rst
+   * - P24
+     - 3c68526
+     - bingata_cdec
+     - final layout, ECO hold repair at missed ends (working build)
+     - +127.1
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 12,345
+     - s19_release.rst
+   * - T41
+     - 3c68526
+     - bingata_cdec
+     - sign-off of P24, crossings, slack, clocks, electrical, equiv, rtl, structure (clocks failed)
+     - +131.6 (sign-off)
+     - 0
+     - +10.3 (sign-off)
+     - n/a
+     - n/a
+     - 12,345
+     - s19_release.rst
+   * - P25
+     - not committed
+     - bingata_cdec
+     - ECO clock buffers at the leaf drivers (working build, not kept)
+     - +128.3
+     - 0
+     - -15.0
+     - 0
+     - 0
+     - 12,345
+     - s19_release.rst
+   * - P26
+     - e000381
+     - bingata_cdec
+     - final layout with the enable flops on their nearest leaves (working build)
+     - +97.3
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 12,302
+     - s19_release.rst
+   * - S18
+     - e000381
+     - both
+     - make signoff, clean checkout; partition PASS, top OPEN (DRC tool row); stopped at the top's base-layer comparison
+     - +77.1 / +97.3 (sign-off)
+     - 0
+     - +8.3 / +10.0 (sign-off)
+     - 0
+     - 0
+     - 3,259 / 12,302
+     - s19_release.rst
+   * - S19
+     - 1858cff
+     - both
+     - make signoff, clean checkout (release 1.6); partition PASS, top OPEN (DRC tool row)
+     - +77.1 / +97.3 (sign-off)
+     - 0
+     - +8.3 / +10.0 (sign-off)
+     - 0
+     - 0
+     - 3,259 / 12,302
+     - s19_release.rst
