@@ -476,8 +476,8 @@ copies. There the sign-off command reads the register files as empty cells,
 while the partition's own run, which fills them, passes DRC on the same GDS.
 The project's own check ``nested_markers`` stands in and places every marker
 over a register file. The deck samples windows, and windows that no draw took
-are not checked. Two further draws of the windows on the layout of run S17
-found 726 and 837 markers, also all over the register files.
+are not checked. Two further draws of the windows in run S19 found 802 and
+899 markers, also all over the register files.
 
 The other weaknesses that matter to you:
 
