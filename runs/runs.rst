@@ -1035,3 +1035,168 @@ in the last column says what the run decided.
      - 0
      - 3,259 / 12,302
      - s19_release.rst
+   * - P27
+     - 7c1282a + p27.patch
+     - cdec_part
+     - final layout and views, wide trunk wires (working build, not kept)
+     - +91.4
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 3,251
+     - p27_clock_insertion.rst
+   * - P28
+     - 7c1282a + p28.patch
+     - cdec_part
+     - final layout and views, BUFx4f SLVT clk driver (working build, not kept)
+     - +109.6
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 3,412
+     - p27_clock_insertion.rst
+   * - P29
+     - 7c1282a + p29.patch
+     - cdec_part
+     - final layout and views, P28 and gate copies of 24 flops (working build, not kept)
+     - +60.5
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 3,338
+     - p27_clock_insertion.rst
+   * - P30
+     - 7c1282a + p30.patch
+     - cdec_part
+     - final layout and views, gate copies of 24 flops (working build, not kept)
+     - +53.0
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 3,246
+     - p27_clock_insertion.rst
+   * - T42
+     - 7c1282a + t42.patch
+     - bingata_cdec
+     - final layout, root gates of more than 48 sinks copied (working build, not kept)
+     - +27.8
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 12,390
+     - p27_clock_insertion.rst
+   * - T43
+     - 7c1282a + t43.patch
+     - bingata_cdec
+     - final layout, root gates of more than 96 sinks copied (working build, not kept)
+     - +138.5
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 12,358
+     - p27_clock_insertion.rst
+   * - T44
+     - 7c1282a + t44.patch
+     - bingata_cdec
+     - final layout, port buffer moved toward the tree (working build, not kept)
+     - +149.7
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 12,368
+     - p27_clock_insertion.rst
+   * - T45
+     - 7c1282a + t45.patch
+     - bingata_cdec
+     - final layout, T44 and repair of failing paths under 60 ps (working build, not kept)
+     - +97.2
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 12,281
+     - p27_clock_insertion.rst
+   * - T46
+     - 7c1282a + t46.patch
+     - bingata_cdec
+     - final layout, T44 on P30's views (working build, not kept)
+     - +74.8
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 12,292
+     - p27_clock_insertion.rst
+   * - T47
+     - 7c1282a + t47.patch
+     - bingata_cdec
+     - final layout, T45 on P30's views (working build, not kept)
+     - +66.4
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 12,258
+     - p27_clock_insertion.rst
+   * - T48
+     - 7c1282a + t48.patch
+     - bingata_cdec
+     - final layout, T47 and T43's copies (working build, not kept)
+     - +50.1
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 12,245
+     - p27_clock_insertion.rst
+   * - T49
+     - 7c1282a + t49.patch
+     - bingata_cdec
+     - final layout, T44 and repair of failing paths alone (working build, not kept)
+     - +59.3
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 12,280
+     - p27_clock_insertion.rst
+   * - T50
+     - 7c1282a + t50.patch
+     - bingata_cdec
+     - final layout, T44 and repair without threshold swaps (working build, not kept)
+     - +125.6
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 12,377
+     - p27_clock_insertion.rst
+   * - T51
+     - 7c1282a + t51.patch
+     - bingata_cdec
+     - final layout, T44 and power recovery (working build, not kept)
+     - +75.3
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 12,357
+     - p27_clock_insertion.rst
+   * - T52
+     - 7c1282a + t52.patch
+     - bingata_cdec
+     - final layout, port buffer legalized alone (working build, not kept)
+     - +95.7
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 12,303
+     - p27_clock_insertion.rst
