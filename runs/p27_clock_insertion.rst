@@ -1,15 +1,15 @@
 P27 to P30 and T42 to T52: attempts at the clock insertion limits
 =================================================================
 
-Release 1.1 set the mean ``clk`` insertion at SS to at most 330 ps at the
-top's registers and 150 ps inside the partition. Release 1.6 (run S19) reads
-358.0 and 154.5 ps at sign-off. These runs are attempts at both limits. Each
-is commit 7c1282a with the patch of the same name in ``p27_clock_insertion/``
+Release 1.1 set the mean ``clk`` insertion at SS to at most 330 ps at the top's
+registers and 150 ps inside the partition. Release 1.6 (run S19) reads 358.0
+and 154.5 ps at sign-off. These runs are attempts at both limits. Each is
+commit 7c1282a with the patch of the same name in ``p27_clock_insertion/``
 applied (``git apply``), built from its floorplan with ``make cdec_part-views``
-or ``make bingata_cdec-final`` in a build folder of its own, at 8 threads
-(T45, T46 and T48 at 7, P28 and P29 at 4). A top run lays the top on
-release 1.6's partition views unless it names another partition run. None of them is kept: release 1.6's layouts stand,
-and run S20 signs them off again.
+or ``make bingata_cdec-final`` in a build folder of its own, at 8 threads (T45,
+T46 and T48 at 7, P28 and P29 at 4). A top run lays the top on release 1.6's
+partition views unless it names another partition run. None of them is kept:
+release 1.6's layouts stand, and run S20 signs them off again.
 
 How the figures were read
 -------------------------
@@ -61,13 +61,13 @@ four branch buffers, one in each quarter of the core, which drive 64 leaf
 buffers, which drive 346 clock gates (93 inferred gates and 253 copies) of up
 to 16 flops each. Most registers sit four cells behind the pin, and the tree
 holds almost no padding (single-load buffers). A register's path at SS reads:
-driver
-and pin 19.2 ps, root gate 26.7, wire 10 to 17, branch buffer 35 to 38, wire
-7 to 15, leaf buffer 30, gate copy 32. The branch buffers of the east half
+driver and pin 19.2 ps, root gate 26.7, wire 10 to 17, branch buffer 35 to 38,
+wire 7 to 15, leaf buffer 30, gate copy 32. The branch buffers of the east half
 stand 62 to 70 um east of the root gate and take edges of up to 70 ps; their
 registers come 172 to 182 ps after the pin against 164 to 170 ps in the west
-half (means of groups, late arrivals at SS with derates). The same flow gave 146.9 ps in the timing view
-of run S15 and 158.7 ps in run S19 on another placement.
+half (means of groups, late arrivals at SS with derates). The same flow gave
+146.9 ps in the timing view of run S15 and 158.7 ps in run S19 on another
+placement.
 
 .. list-table:: Partition runs
    :header-rows: 1
@@ -243,9 +243,10 @@ the pin to the middle of the core and back west:
   must reach 56 more gates, each with leaves of its own. Its clock network drew
   2.1 mW more at SS, setup in the flow fell to +27.8 ps, and the SRAMs of
   ``u_meta_cache``, hung on the part of ``g_gate[0]`` that the original gate
-  kept, stood 22 to 32 ps behind the register mean at the tree stage. With copies only
-  for the six gates of more than 96 sinks (T43) the gain was 16 ps and the
-  cost 0.74 mW. On P30's views (T48) they made the tree later, not earlier.
+  kept, stood 22 to 32 ps behind the register mean at the tree stage. With
+  copies only for the six gates of more than 96 sinks (T43) the gain was 16 ps
+  and the cost 0.74 mW. On P30's views (T48) they made the tree later, not
+  earlier.
 - The port's buffer (T44): moved 29.6 um to (23.1, 166.2) um, it shortens the
   common path of every register, and the tree's mean arrival at the clock-tree
   stage fell from 360.3 to 337.5 ps with the same 923 buffers and the same
@@ -254,13 +255,13 @@ the pin to the middle of the core and back west:
   which sizes all cells together, swapped more cells to SLVT (7.7% against
   6.4%), and leakage at SS rose by 0.08 mW; the top held 34 more cells.
 - The repair after global routing (T45, T49 to T51): mending failing paths
-  alone (T45, T49) kept SLVT at 5.3 to 5.5% and lowered leakage and power
-  below release 1.6's, but it rebuilt less logic, so 16 to 29 more cells
-  stayed; sizing without threshold swaps (T50) added 405 cells, and power
-  recovery after the full repair (T51) 130. Held to the buffer alone (T52),
-  the move still changed the tree step's setup repair, and 24 more cells
-  stayed. The mean arrival moved by up to 4 ps with the repair, which also changes
-  the tree a little.
+  alone (T45, T49) kept SLVT at 5.3 to 5.5% and lowered leakage and power below
+  release 1.6's, but it rebuilt less logic, so 16 to 29 more cells stayed;
+  sizing without threshold swaps (T50) added 405 cells, and power recovery
+  after the full repair (T51) 130. Held to the buffer alone (T52), the move
+  still changed the tree step's setup repair, and 24 more cells stayed. The
+  mean arrival moved by up to 4 ps with the repair, which also changes the tree
+  a little.
 - On P30's views (T46 to T48) the top's placement changed, its tree took 1,115
   buffers, 120 of them more under ``g_gate[4]`` and 55 more under
   ``g_gate[6]``, and the clock network drew 0.6 mW more at SS; ``g_gate[1]``

@@ -1200,3 +1200,14 @@ in the last column says what the run decided.
      - 0
      - 12,303
      - p27_clock_insertion.rst
+   * - S20
+     - 7c1282a
+     - both
+     - make signoff, clean checkout (release 1.6's layouts again); partition PASS, top OPEN (DRC tool row)
+     - +77.1 / +97.3 (sign-off)
+     - 0
+     - +8.3 / +10.0 (sign-off)
+     - 0
+     - 0
+     - 3,259 / 12,302
+     - s20_release.rst
